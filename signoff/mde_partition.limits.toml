@@ -53,3 +53,12 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_256x32 = 0.6
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Outline at RTL freeze: 155.52 x 120.42 um at 62% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 18730

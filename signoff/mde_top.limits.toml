@@ -131,3 +131,8 @@ macro_mw.fakeram7_256x32 = 0.6
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max    = 96
+
+# Outline at RTL freeze: 797.04 x 132.84 um, 6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 105900
