@@ -13,6 +13,9 @@ SYNTH_CMD = $(PIN) gatesyn --run-record $(1).run.json tools/synth.tcl
 # Layout, one session per stage script
 PNR_CMD = $(PIN) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
+# Parasitics of a routed DEF, by OpenRCX in the open database tool
+EXTRACT_CMD = $(PIN) openroad -threads $(THREADS) -no_init -no_splash -exit
+
 # Pictures, from DEF in the open database viewer
 IMAGE_CMD = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit -gui $(1) > $(2) 2>&1
 
