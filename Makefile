@@ -200,12 +200,14 @@ place: $(B)/place.odb
 FINAL_SOURCE_mde_partition := route
 FINAL_SOURCE_mde_top       := eco
 FINAL_SOURCE := $(FINAL_SOURCE_$(LEVEL))
-export FINAL_SOURCE
+export FINAL_SOURCE EXTRACT_CMD
 
 CTS_INPUTS   = $(call stage_inputs,cts) flow/padding.tcl flow/clock_report.tcl $(B)/place.odb $(RULES_TCL)
 ROUTE_INPUTS = $(call stage_inputs,route) flow/padding.tcl flow/clock_report.tcl flow/clock_layers.tcl $(B)/cts.odb $(RULES_TCL)
-ECO_INPUTS   = $(call stage_inputs,eco) flow/padding.tcl $(B)/route.odb $(RULES_TCL)
-FINAL_INPUTS = $(call stage_inputs,final) flow/clock_report.tcl $(B)/$(FINAL_SOURCE).odb
+ECO_INPUTS   = $(call stage_inputs,eco) flow/padding.tcl flow/parasitics.tcl flow/extract.tcl $(B)/route.odb \
+               $(RULES_TCL)
+FINAL_INPUTS = $(call stage_inputs,final) flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl \
+               $(B)/$(FINAL_SOURCE).odb
 
 $(B)/cts.stamp: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(LAYOUT_DONT_USE))

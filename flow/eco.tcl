@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 open_checkpoint route
 stage_settings eco
 source flow/padding.tcl
+source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -15,12 +16,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The estimate on global routes puts the top's clock about 10% late, so the
-# last repairs aimed at the wrong paths. Each corner reads the extracted
-# parasitics on its own.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco_routed.spef
-read_spef -corner slow $stage_dir/eco_routed.spef
-read_spef -corner fast $stage_dir/eco_routed.spef
+# last repairs aimed at the wrong paths.
+read_routed_parasitics $stage_dir/route.def eco_routed
 report_stage_timing eco_routed
 
 # ----------------------------------------------------------------------------
@@ -103,10 +100,7 @@ close $out
 puts [format "eco: %d router markers, %d antenna violations after routing %d nets again" \
     $markers $antennas $rewired]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco_repaired.spef
-read_spef -corner slow $stage_dir/eco_repaired.spef
-read_spef -corner fast $stage_dir/eco_repaired.spef
+save_checkpoint eco
+read_routed_parasitics $stage_dir/eco.def eco_repaired
 report_stage_timing eco_repaired
 report_cell_mix eco
-save_checkpoint eco

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 open_checkpoint $::env(FINAL_SOURCE)
 stage_settings final
 source flow/clock_report.tcl
+source flow/parasitics.tcl
 
 set_propagated_clock [all_clocks]
 
@@ -26,8 +27,6 @@ check_placement -verbose
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-# The database and DEF are written before extraction, which would drop the
-# router's patches.
 save_checkpoint final
 write_verilog -remove_cells $physical_cells $stage_dir/final.v
 
@@ -35,10 +34,7 @@ write_verilog -remove_cells $physical_cells $stage_dir/final.v
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef -corner slow $stage_dir/final.spef
-read_spef -corner fast $stage_dir/final.spef
+read_routed_parasitics $stage_dir/final.def final
 
 report_stage_timing final
 report_clock_tree_figures final
