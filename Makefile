@@ -248,7 +248,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_LIBS_SS  = $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 VIEW_LIBS_TT  = $(call corner_libs,TT) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
 VIEW_LIBS_FF  = $(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
-VIEW_INPUTS   = flow/views.tcl $(SDC_FILE) $(B)/final.odb $(LEVEL_INPUTS)
+VIEW_INPUTS   = flow/views.tcl $(wildcard flow/$(LEVEL)/grid.tcl) $(RULES_TCL) $(SDC_FILE) $(B)/final.odb \
+                $(LEVEL_INPUTS)
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)
@@ -574,6 +575,100 @@ flat:
 	    echo "FLAT FAIL: $(FLAT_MODE), reports and logs in $(FLAT_DIR)"; \
 	    exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Every view that chip integration takes, in one folder with a manifest.
+# The views are taken from the databases that sign-off judged. A level is
+# built here only when its final views are missing, so that a changed flow
+# script never re-routes a level between sign-off and hand-off. The copies
+# follow a content stamp of those outputs.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_MODES   := func shift
+TOP_BUILD       := $(BUILD)/mde_top
+PARTITION_BUILD := $(BUILD)/mde_partition
+
+# level_outputs LEVEL: final database, GDS, netlist, parasitics and views
+level_outputs = $(addprefix $(BUILD)/$(1)/,final.odb final.gds final.v final.spef views/$(1).lef \
+                $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib))
+
+# ASAP7 has one set of RC rules for every corner, so each level hands off
+# one SPEF, named for the corners it serves.
+RC_CORNERS := SS_TT_FF
+
+HANDOFF_TOP       := mde_top.gds mde_top.lef $(foreach corner,$(VIEW_CORNERS),mde_top_$(corner).lib) \
+                     mde_top.v mde_top_$(RC_CORNERS).spef $(foreach mode,$(HANDOFF_MODES),mde_top_$(mode).sdc)
+HANDOFF_PARTITION := mde_partition.lef $(foreach corner,$(VIEW_CORNERS),mde_partition_$(corner).lib) \
+                     mde_partition.v mde_partition_$(RC_CORNERS).spef
+HANDOFF_RULES     := rules.json
+HANDOFF_FILES     := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_RULES))
+
+# Level outputs
+$(HANDOFF_WORK)/levels.stamp: FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@ls $(call level_outputs,mde_partition) > /dev/null 2>&1 || $(MAKE) LEVEL=mde_partition final views
+	@ls $(call level_outputs,mde_top) > /dev/null 2>&1 || $(MAKE) LEVEL=mde_top final views
+	$(call stamp,$(call level_outputs,mde_partition) $(call level_outputs,mde_top),)
+
+# Copies
+$(HANDOFF_DIR)/%.gds: $(HANDOFF_WORK)/levels.stamp
+	cp $(BUILD)/$*/final.gds $@
+$(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/levels.stamp
+	cp $(BUILD)/$*/final.v $@
+$(HANDOFF_DIR)/%_$(RC_CORNERS).spef: $(HANDOFF_WORK)/levels.stamp
+	cp $(BUILD)/$*/final.spef $@
+$(HANDOFF_DIR)/%.lef: $(HANDOFF_WORK)/levels.stamp
+	cp $(BUILD)/$*/views/$*.lef $@
+$(HANDOFF_DIR)/mde_top_%.lib: $(HANDOFF_WORK)/levels.stamp
+	cp $(TOP_BUILD)/views/$(@F) $@
+$(HANDOFF_DIR)/mde_partition_%.lib: $(HANDOFF_WORK)/levels.stamp
+	cp $(PARTITION_BUILD)/views/$(@F) $@
+$(HANDOFF_DIR)/rules.json: $(RULES_TCL)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(RULES_DIR)/rules.json $@
+
+# Constraints of each mode, as the timer writes them on the routed top
+$(HANDOFF_DIR)/mde_top_%.sdc: $(HANDOFF_WORK)/levels.stamp flow/handoff.tcl constraints/mde_top.sdc
+	MODE=$* HANDOFF_SDC=constraints/mde_top.sdc HANDOFF_OUT=$@ \
+	    HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_SPEF=$(TOP_BUILD)/final.spef \
+	    HANDOFF_BLOCK_LEF=$(PARTITION_BUILD)/views/mde_partition.lef \
+	    HANDOFF_BLOCK_SLOW_LIB=$(PARTITION_BUILD)/views/mde_partition_SS.lib \
+	    HANDOFF_BLOCK_FAST_LIB=$(PARTITION_BUILD)/views/mde_partition_FF.lib \
+	    $(call PNR_CMD,flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$*.log) > /dev/null 2>&1 || \
+	    { tail -30 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+
+# Checks of the layout, the abstract and the timing views
+HANDOFF_CHECKED := $(addprefix $(HANDOFF_DIR)/,mde_top.gds mde_top.lef mde_top_SS.lib mde_top_TT.lib mde_top_FF.lib \
+                   mde_partition_SS.lib mde_partition_TT.lib mde_partition_FF.lib)
+
+# handoff_check ARGUMENTS: one check, its lines added to the report
+handoff_check = $(PIN) python3 scripts/handoff_check.py $(1) >> $@.new || { cat $@.new; exit 1; }
+
+$(HANDOFF_WORK)/checks.rpt: $(HANDOFF_CHECKED) scripts/handoff_check.py scripts/mfg_rules.py $(RULES_TCL)
+	@rm -f $@.new
+	@$(call handoff_check,layout --gds $(HANDOFF_DIR)/mde_top.gds --name mde_top --block mde_partition \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)')
+	@$(call handoff_check,abstract --lef $(HANDOFF_DIR)/mde_top.lef --name mde_top --rules $(RULES_DIR)/rules.json)
+	@$(foreach level,mde_top mde_partition,$(call handoff_check,timing --name $(level) \
+	    --slow $(HANDOFF_DIR)/$(level)_SS.lib --typical $(HANDOFF_DIR)/$(level)_TT.lib \
+	    --fast $(HANDOFF_DIR)/$(level)_FF.lib);)
+	@cat $@.new && mv $@.new $@
+
+# Manifest, rewritten when a view or the commit changes
+$(HANDOFF_WORK)/commit.stamp: FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@{ git rev-parse HEAD; if [ -n "$$(git --no-optional-locks status --porcelain)" ]; then echo dirty; fi; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_WORK)/checks.rpt $(HANDOFF_WORK)/commit.stamp scripts/manifest.py
+	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_RULES)
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST
+	@cat $<
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -48,31 +48,57 @@ of 0.064 um from its origin), so that the block's reserved M7 tracks
 3. Hand-off views
 =================
 
-The block is handed over as the views below. Only the constraints exist
-yet, as section 9 states.
+The block is handed over as the views below. ``make handoff`` collects
+them from the signed-off databases of both levels into
+``build/handoff/``, checks them, and lists each file with its size, its
+SHA-256 and the commit it was built from in ``MANIFEST``. The commit is
+marked dirty when the tree held uncommitted changes.
 
-+----------------+------------------------------------------------------------+
-| view           | contents                                                   |
-+================+============================================================+
-| GDS            | the routed block with the partitions and SRAMs merged in   |
-+----------------+------------------------------------------------------------+
-| LEF abstract   | outline, pins, and obstructions over M1 to M9 that leave   |
-|                | every reserved M7 track open                               |
-+----------------+------------------------------------------------------------+
-| Liberty        | timing of the ports at SS, TT and FF, with the insertion   |
-|                | delay of ``clk`` and ``clk_reg``                           |
-+----------------+------------------------------------------------------------+
-| netlist        | the final Verilog netlist of ``mde_top`` and               |
-|                | ``mde_partition``                                          |
-+----------------+------------------------------------------------------------+
-| SPEF           | parasitics extracted from the routed block                 |
-+----------------+------------------------------------------------------------+
-| SDC            | the block's constraints for the functional and the shift   |
-|                | mode                                                       |
-+----------------+------------------------------------------------------------+
++--------------------------------------+----------------------------------------------+
+| file                                 | contents                                     |
++======================================+==============================================+
+| ``mde_top.gds``                      | the routed block with the four partitions    |
+|                                      | merged in; the SRAMs are black boxes         |
++--------------------------------------+----------------------------------------------+
+| ``mde_top.lef``                      | outline, pins, and obstructions over M1 to   |
+|                                      | M9 that leave every reserved M7 track open   |
++--------------------------------------+----------------------------------------------+
+| ``mde_top_SS.lib``, ``_TT.lib``,     | timing of the ports at each corner, with the |
+| ``_FF.lib``                          | insertion delay of ``clk`` and ``clk_reg``   |
++--------------------------------------+----------------------------------------------+
+| ``mde_top.v``, ``mde_partition.v``   | the final netlists of ``mde_top`` and        |
+|                                      | ``mde_partition``                            |
++--------------------------------------+----------------------------------------------+
+| ``mde_top_SS_TT_FF.spef``,           | parasitics extracted from each routed level  |
+| ``mde_partition_SS_TT_FF.spef``      |                                              |
++--------------------------------------+----------------------------------------------+
+| ``mde_top_func.sdc``,                | the block's constraints in the functional    |
+| ``mde_top_shift.sdc``                | and the shift mode                           |
++--------------------------------------+----------------------------------------------+
+| ``mde_partition.lef``,               | the partition's abstract and timing views,   |
+| ``mde_partition_SS.lib``,            | which the block's sign-off reads             |
+| ``_TT.lib``, ``_FF.lib``             |                                              |
++--------------------------------------+----------------------------------------------+
 
-The manufacturability rules script (Johor-MDE Manufacturability Rules,
-section 3.1) and the run records go with the views.
+The SRAMs (``fakeram_256x128``, ``fakeram7_256x32``) have no layout in the
+kit. They stay empty cells in the GDS and are represented by their LEF
+pins, so the chip's DRC and LVS must take them as black boxes.
+
+ASAP7 has one set of RC rules, which serves the slow and the fast corner.
+Each level therefore has one SPEF, named for the corners SS, TT and FF
+that it serves.
+
+Each Liberty view was written in a session of its own corner, because
+with several corners loaded the fast view takes slow delays and hides
+hold misses at the chip. The views are timed without the port driver of
+the block's constraints, since the chip times its own drivers. The SDC
+files are the constraints as the timer writes them on the routed block,
+with propagated clocks and the port budgets referred to a register clock
+pin near the mean clock arrival.
+
+The manufacturability rules script and ``rules.json`` (Johor-MDE
+Manufacturability Rules, section 5) and the run records go with the
+views.
 
 4. Clocks
 =========
@@ -140,7 +166,6 @@ in the Johor-MDE Interface, section 7.
 
 Both levels are routed to GDS and signed off: the partition in run r041a
 and the top, with the partition as a hardened block, in run r041b. The
-hand-off views of section 3 are built by ``make views`` and the final
-stage of each level. Every figure that rests on the typical-only SRAM
-views, and the power and drop figures that include the SRAMs, are
-estimates.
+hand-off views of section 3 are collected by ``make handoff``. Every
+figure that rests on the typical-only SRAM views, and the power and drop
+figures that include the SRAMs, are estimates.

@@ -273,3 +273,47 @@ runs both checks on every case. Each rule and each floorplan item passes
 on a good case and fails on a case that breaks it. The script ends with
 a count of passed and failed expectations and exits non-zero on any
 failure.
+
+5. Chip integration
+===================
+
+The block is handed over with its abstract, ``mde_top.lef``, whose M7
+obstruction is cut open along the band of every reserved track, and with
+the ``rules.json`` that set those tracks. Chip integration runs the rule
+check with that ``rules.json`` on the block and on the chip around it.
+The inputs of each run are listed below.
+
++----------------------+------------------------------+------------------------------+
+| input                | block                        | chip                         |
++======================+==============================+==============================+
+| ``--def``            | routed DEF of ``mde_top``    | routed DEF of the chip, with |
+|                      |                              | its M7 ``TRACKS``            |
++----------------------+------------------------------+------------------------------+
+| ``--lef``            | ``mde_partition.lef`` and    | ``mde_top.lef``              |
+|                      | ``mde_top.lef``              |                              |
++----------------------+------------------------------+------------------------------+
+| ``--rules``          | ``rules.json``               | ``rules.json``               |
++----------------------+------------------------------+------------------------------+
+
+The block run is the level's own check, ``make check-rules
+LEVEL=mde_top``, and must end in a pass::
+
+    python3 scripts/mfg_rules.py check --level top --def mde_top.def \
+        --lef mde_partition.lef --lef mde_top.lef --rules rules.json
+
+The chip run reads the chip DEF with the block instance placed in it::
+
+    python3 scripts/mfg_rules.py check --level top --def chip.def \
+        --lef mde_top.lef --rules rules.json
+
+The reserved grid is then laid from the west edge of the chip's die area,
+and the block's obstructions are placed with the instance. The block's
+open bands fall on the chip's reserved tracks only when its west edge lies
+a multiple of 0.256 um from that die edge. Otherwise each piece of its M7
+obstruction is reported under R3 as an instance on a reserved track. Note
+that the check counts every M7 shape of the DEF as block metal, so the
+chip nets that use the reserved tracks are listed under R3 as well. These
+entries are expected. R3-abstract is not judged on a chip, since the chip
+has no abstract, and R1 and R2 judge the chip's own cells by the block's
+figures. The exit code of the chip run is therefore never 0, and only the
+instance entries under R3 are faults.
