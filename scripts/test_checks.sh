@@ -193,5 +193,34 @@ expect "ir total VSS over" 1 "" -- \
 expect "ir total no section" 2 "" -- ir_total "$scratch/ir_partition.json" "$scratch/ir_none.json"
 expect "ir total missing report" 2 "" -- ir_total "$scratch/ir_partition.json" "$scratch/absent.json"
 
+# Timing views of a hand-off: one clock pin and one clock-to-output arc
+# at each corner, the fast view made from slow delays in the bad case
+liberty_view() {
+    cat > "$scratch/$1.lib" <<LIB
+library ($1) {
+  cell (block) {
+    pin (clk) {
+      clock : true;
+      timing () { timing_type : max_clock_tree_path; cell_rise (scalar) { values ("$2"); } }
+    }
+    pin (data_out) {
+      timing () { related_pin : "clk"; timing_type : rising_edge; cell_rise (scalar) { values ("$3"); } }
+    }
+  }
+}
+LIB
+}
+liberty_view view_ss 600 400
+liberty_view view_tt 450 300
+liberty_view view_ff 350 220
+liberty_view view_ff_slow 590 390
+handoff_timing() {
+    python3 "$root/scripts/handoff_check.py" timing --name block --slow "$scratch/view_ss.lib" \
+        --typical "$scratch/view_tt.lib" --fast "$scratch/$1.lib"
+}
+expect "handoff views good" 0 "" -- handoff_timing view_ff
+expect "handoff fast view with slow delays" 1 "" -- handoff_timing view_ff_slow
+expect "handoff view missing" 2 "" -- handoff_timing absent
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
