@@ -98,13 +98,33 @@ foreach name $partitions {
 }
 
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} \
+        $annotation -> unannotated listed partial]} {
     fail "no annotation count"
     finish
 }
+
+# An input port that nothing reads has no wire, so the extraction writes
+# no net for it. Such a port drives no delay and is counted apart.
+set listed_drivers [regexp -all -inline {\S+} $listed]
+if {[llength $listed_drivers] != $unannotated} {
+    fail "[llength $listed_drivers] of $unannotated unannotated drivers listed"
+}
+set unread_ports 0
+foreach driver $listed_drivers {
+    set port [get_ports -quiet $driver]
+    if {$port eq "" || [get_property $port direction] ne "input"} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {![llength $loads]} {
+        incr unread_ports
+    }
+}
+set unannotated [expr {$unannotated - $unread_ports}]
+figure unread_input_ports $unread_ports
 figure unannotated_nets $unannotated
 figure partly_annotated_nets $partial
 if {$unannotated + $partial > 0} {
