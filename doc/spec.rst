@@ -402,9 +402,10 @@ then rounded up to a multiple of 1.728 um (32 placement sites and 36 M5
 tracks), so that the mirrored copies keep their north and south pins on
 the top's tracks, and the height to a multiple of 0.54 um (two rows).
 
-At ``COLUMNS`` = 16 the partition synthesizes to 43,234 cells against the
-estimate of 62,000 instances. The floorplan figures of run r007 are given
-below.
+At ``COLUMNS`` = 16 the partition synthesized to 43,234 cells in run
+r007, against the estimate of 62,000 instances. The floorplan figures of
+that run, which set the outline, are given below. The counts of later
+runs are given in 6.8.
 
 +------------------------------------+------------------------+
 | figure                             | run r007               |
@@ -650,6 +651,43 @@ review or a failing test.
 | engine die                         | 797.04 x 132.84 um, 6.000:1,  |
 |                                    | 105,879 um2                   |
 +------------------------------------+-------------------------------+
+
+The cell counts of the levels are given below for the runs that set or
+signed off the outline. Synthesized counts are those of the synthesis
+report less the SRAMs and partitions, and placed counts are those of the
+final stage's report, without taps and fill. ``COLUMNS`` is 16, the
+largest accepted value, in every run.
+
++------------------------------+-----------+-----------+-----------+-----------+
+| figure                       | r007      | r036      | r041      | r042      |
++==============================+===========+===========+===========+===========+
+| partition, synthesized       | 43,234    | 41,616    | 42,580    | 42,580    |
++------------------------------+-----------+-----------+-----------+-----------+
+| partition, placed and routed | 54,864    | 50,688    | 50,771    | 50,771    |
++------------------------------+-----------+-----------+-----------+-----------+
+| top's own, synthesized       | 19,067    | 19,661    | 19,716    | 19,716    |
++------------------------------+-----------+-----------+-----------+-----------+
+| top's own, placed and routed |           | 34,507    | 35,920    | 35,774    |
++------------------------------+-----------+-----------+-----------+-----------+
+
+Before the freeze, run r007 counted the partition after placement only,
+and the top's figure in that column is from its first floorplan (run
+r015). Run r036 is the partition at the freeze, and the top's figures in
+that column are those of the same RTL (synthesis at the freeze, layout
+run r035). The RTL of the partition has not changed since, but its
+synthesis inputs have. The candidate input budgets of section 10.4,
+tightened after the freeze, add 658 cells (42,274 with the synthesis
+settings of the freeze), and the synthesis aim per level adds 306. The
+top's own count grew by 55 cells, 34 of them from its synthesis aim of
+95% of the period and the rest from the post-freeze change of commit
+6aeea4b.
+
+The engine as built is therefore 4 x 50,771 + 35,774 = 238,858 placed
+cells and 40 SRAMs (run r042), against the estimate of 273,000 instances
+(4 x 62,000 + 25,000). Synthesized, it is 4 x 42,580 + 19,716 = 190,036
+cells. The design is 12.5% under the estimate at the largest value of
+the sizing parameter, and no function was added or removed to approach
+it.
 
 The changes made after the freeze are listed below, each with the report
 that called for it. None changes the outline.
