@@ -352,6 +352,35 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
+# Clock gates of the window pipes
+# ----------------------------------------------------------------------------
+
+# The bench runs below on the RTL with its clock-gate watch compiled in,
+# which reaches inside the partitions and so stays out of the sign-off
+# bench. A window pipe's gated clocks must stop once its partition has had
+# no candidate beat for 64 cycles.
+GATECHECK_DIR   := $(BUILD)/gatecheck
+GATECHECK_TESTS ?= pause errors mix_a
+GATECHECK_RTL   ?= $(RTL_FILES)
+
+.PHONY: gatecheck
+gatecheck:
+	@rm -rf $(GATECHECK_DIR) && mkdir -p $(GATECHECK_DIR)
+	@status=0; \
+	for test in $(GATECHECK_TESTS); do \
+	    log=$(GATECHECK_DIR)/$$test.log; \
+	    $(call SIM_RUN,mde_tb,$(call SIM_DEFINE,GATE_CHECK) $(GATECHECK_RTL) $(SRAM_MODELS) \
+	        tb/ICGx2_ASAP7_75t_L.sv tb/mde_tb.sv +test=$$test +seed=1) > $$log 2>&1; \
+	    code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^gatecheck: [1-9]' $$log; then \
+	        echo "gatecheck: $$test passed, $$(grep '^gatecheck:' $$log | cut -d' ' -f2-)"; \
+	    else \
+	        grep -m5 'ERROR' $$log; echo "gatecheck: $$test failed, simulator exit $$code, log $$log"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "GATECHECK PASS"; else echo "GATECHECK FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Reset check in four states
 # ----------------------------------------------------------------------------
 
@@ -693,6 +722,7 @@ signoff:
 	$(MAKE) LEVEL=mde_top scanshift SCANSHIFT_STAGE=final
 	$(MAKE) xcheck
 	$(MAKE) xcheck XCHECK_VIEW=netlist
+	$(MAKE) gatecheck
 	$(MAKE) flat
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top/report.json
 

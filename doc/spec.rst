@@ -1220,7 +1220,10 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 +--------------+------------------------------------------------------------+
 | pause        | streams that stop after a CTU's last candidate or a close  |
 |              | token until its result has left, and a CTU ended by a      |
-|              | sequence change while its stream holds four slots          |
+|              | sequence change while its stream holds four slots; the     |
+|              | source of the next CTU follows that first beat, which then |
+|              | waits in the candidate port, and beats 1 to 95 of every    |
+|              | candidate carry all tag and rate bits set                  |
 +--------------+------------------------------------------------------------+
 | mix_a, mix_b | random CTUs, tables, errors and timing, with a seed        |
 +--------------+------------------------------------------------------------+
@@ -1255,28 +1258,155 @@ first. That allows 32 cycles for the three turns between partitions and
 the bank waits of the output reads. The workload run also gives the
 switching activity for power (9.3).
 
+The sign-off bench does not check the clock-gating function of 7.3. A
+gated clock is a net inside the partition that no port shows, and the
+sign-off command's rules for benches do not let its bench reach inside
+the design. The project's own clock-gate run (11.5) compiles a watch into
+the same bench, on the RTL only, that reaches the three gated clocks of
+every window pipe. Once a partition has taken no candidate beat for 64
+cycles, more than the 20-cycle cost bound, none of its three gated
+clocks may pulse until the next beat, reset or shift. It runs the
+pause, errors and mix_a runs, which check 13,559, 36,937 and 29,095 idle
+partition cycles. On copies of the RTL with a gate held on (mutants 101
+and 104 below, and seed-draw mutants 12 of partition seed 1 and 11 and
+103 of partition seed 2) the pause run fails at cycle 150, 65 cycles after
+the last beat. Sign-off's mutant run does not include this watch, so
+those mutants still count as survivors there.
+
 Mutants that survive the bench are listed below with the reason no
 legal traffic can catch them. Each was examined by replaying it against
-the bench (partition draw of sign-off 1.6d).
+the bench (partition draw of sign-off 1.6d). None has a proof yet: the
+proofs tried, listed after the table, ended undecided, and an undecided
+proof answers nothing.
 
 +-------------------------------+---------------------------------------------------+
 | mutant                        | reason                                            |
 +===============================+===================================================+
-| clock-gate enables of the     | power saving only: the registers behind the gates |
-| window accumulators and the   | have their own load enables, so an always-enabled |
-| distortion unit stuck at 1    | gate changes no output                            |
+| clock-gate enables of the     | caught by the clock-gate run above, which the     |
+| operand registers, the window | sign-off bench cannot include. No output changes: |
+| accumulators and the          | the weights, block sums and pair sums load on     |
+| distortion unit held on       | their own enables, and the operand registers,     |
+| (stuck at 1, a test enable at | products, beat and closing flags, window sums and |
+| 1, or the reset term at 1)    | the seven distortion stages load on every gated   |
+|                               | edge but are read only in a cycle whose valid     |
+|                               | bit, on the ungated clock, passed the gate        |
 +-------------------------------+---------------------------------------------------+
-| table clock gate of source    | the table loads half a cycle early, while its     |
-| bank 0 on the inverted clock  | bank is idle and unread                           |
+| table clock gate of source    | the table loads half a cycle early, in the cycle  |
+| bank 0 on the inverted clock  | of its table beat. Table beats go only into the   |
+|                               | idle bank, and a bank's table is read only while  |
+|                               | the bank is loaded, so no candidate takes the     |
+|                               | early value                                       |
 +-------------------------------+---------------------------------------------------+
-| sequencer admission of a held | a held first beat with the same sequence bit, or  |
-| first beat, its close step    | a held close token, cannot occur, since admission |
-| and its early bank step       | conditions weaken only through the stream's own   |
-|                               | actions                                           |
+| sequencer admission of a held | a first beat waits in the port register only when |
+| first beat with the same      | it changes the sequence bit: ready is offered on  |
+| sequence bit, and the close   | conditions that weaken only through the stream's  |
+| step of a held close token    | own actions, given that data is held while valid  |
+|                               | is high and ready low (Johor-MDE Interface,       |
+|                               | section 1) and that each verdict answers a closed |
+|                               | CTU or an unresolved share (4.3)                  |
++-------------------------------+---------------------------------------------------+
+| sequencer bank step of a      | this one is reached: after a candidate with the   |
+| same-sequence beat that is    | ``last`` flag, a first beat offered while ready   |
+| not taken                     | is low moves the candidate bank to the new open   |
+|                               | bank early. The bank is read then only by the     |
+|                               | source outputs while no candidate beat is in the  |
+|                               | port register, and the next first beat sets it    |
+|                               | again; no output was seen to change               |
 +-------------------------------+---------------------------------------------------+
 | the guard that holds a CLOSE  | a cost arrives only while a candidate entry heads |
 | behind an arriving cost       | the queue, whose CLOSE left 96 cycles earlier     |
 +-------------------------------+---------------------------------------------------+
+
+The proofs tried are listed below. Each ran on the partition's RTL read
+by Yosys, flattened, with every clock gate turned into the load enable
+of the registers behind it (the gate's latch is open while the clock is
+low, so a register behind it loads at a rising edge exactly when the
+enable stands high before that edge) and ``scan_en`` held at 0.
+
++-------------------------------+---------------------------------------------------+
+| proof                         | result                                            |
++===============================+===================================================+
+| the three gate enables held   | undecided: a miter of the window pipe from a      |
+| on, each against the RTL at   | start of zeros, ABC's signal correspondence and   |
+| the window pipe's outputs     | dprove, stopped after 1620 s each; on the         |
+|                               | distortion enable, induction over 12 frames after |
+|                               | signal correspondence ended undecided, and over   |
+|                               | 30 frames did not finish in 1500 s                |
++-------------------------------+---------------------------------------------------+
+| a waiting first beat always   | undecided: PDR on the partition from any start    |
+| changes the sequence bit      | and a reset, under the two interface rules above, |
+|                               | with the SRAM outputs and the window pipe's       |
+|                               | outputs left free, stopped after 3000 s           |
++-------------------------------+---------------------------------------------------+
+| no cost arrives while a close | undecided: PDR on the partition under the same    |
+| entry heads the queue unsent  | rules, with D left free, stopped after 3000 s     |
++-------------------------------+---------------------------------------------------+
+
+Two further draws of the mutants group at each level (seeds 1 and 2,
+run r045) left the survivors below besides the clock-gate class above.
+None has a test or a proof yet, so each stays listed. Where a first
+examination found how the mutant might be reached, it is noted.
+
++----------------+---------------------------------------------------+-----------------------------+
+| draw, mutant   | mutation                                          | note                        |
++================+===================================================+=============================+
+| partition 1, 4 | share queue: a CTU bit inverted on a shift        | needs a second unsplit      |
+|                | (mde_slot_manager.sv, line 127)                   | share queued before the     |
+|                |                                                   | first one's verdict         |
++----------------+---------------------------------------------------+-----------------------------+
+| partition 1,   | a distortion stage bit stuck at 0                 | not examined                |
+| 17             | (mde_distortion_unit.sv, line 193)                |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| partition 1,   | a reconstruction read flag stuck at 1             | not examined                |
+| 21             | (mde_slot_manager.sv, line 247)                   |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| partition 1,   | backlog of the port register set to 1, not 2      | needs the reconstruction    |
+| 97             | (mde_candidate_sequencer.sv, line 80)             | port stalled across four    |
+|                |                                                   | decided CTUs                |
++----------------+---------------------------------------------------+-----------------------------+
+| partition 2,   | message queue write select stuck at 1             | not examined                |
+| 12             | (mde_message_queue.sv, line 37)                   |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| partition 2,   | open CTU count bit stuck at 0 in the idle step    | needs a waiting first beat  |
+| 91             | (mde_candidate_sequencer.sv, line 187)            | released while its stream   |
+|                |                                                   | offers nothing              |
++----------------+---------------------------------------------------+-----------------------------+
+| partition 2,   | pair start inverted or stuck at 1                 | not examined                |
+| 94, 109        | (mde_window_accumulator.sv, lines 292 and 305)    |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 1, 3       | a source buffer read stuck at 1                   | not examined                |
+|                | (mde_spine_feeder.sv, line 76)                    |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 1, 16      | a stream's CTU count bit 7 cleared on a wrap      | needs more than 128 CTUs    |
+|                | (mde_combiner.sv, line 123)                       |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 1, 18      | second beat inverted in the discard term          | not examined                |
+|                | (mde_decision_emitter.sv, line 195)               |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 1, 21      | write enable of one reconstruction SRAM of        | not examined                |
+|                | partition 1 stuck at 1 (mde_sram_bank.sv, line 23)|                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 1, 91      | last outer flag of the west arbiter stuck at 1    | not examined                |
+|                | (mde_ctrl_arbiter.sv, line 159)                   |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 2, 12      | a combiner queue index bit stuck at 0             | not examined                |
+|                | (mde_combiner.sv, line 305)                       |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 2, 29      | east arbiter queue push stuck at 1                | not examined                |
+|                | (mde_ctrl_arbiter.sv, line 82)                    |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 2, 30      | share CTU compare inverted in partition 1         | as partition 1, 4           |
+|                | (mde_slot_manager.sv, line 281)                   |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 2, 90      | summary age test stuck at 1                       | not examined                |
+|                | (mde_decision_emitter.sv, line 158)               |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 2, 95      | message queue write select inverted in partition  | not examined                |
+|                | 1 (mde_message_queue.sv, line 37)                 |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top 2, 97      | reset of the request synchronizer held off        | not examined                |
+|                | (mde_sync.sv, line 15)                            |                             |
++----------------+---------------------------------------------------+-----------------------------+
 
 11.3 RTL assertions
 -------------------
@@ -1373,7 +1503,12 @@ measure. Those that exist are listed below.
 | equivalence               | the last netlist of a level proved equal to the    |
 |                           | RTL with scan held off (``make equiv``)            |
 +---------------------------+----------------------------------------------------+
+| clock gates               | the gated clocks of every window pipe stop once    |
+|                           | its partition has had no candidate beat for 64     |
+|                           | cycles, in three bench runs on the RTL             |
+|                           | (``make gatecheck``)                               |
++---------------------------+----------------------------------------------------+
 
 Both layout checks are tested on good and bad cases of their own by
 ``scripts/test_checks.sh``. Each of the other checks was seen to fail on a
-planted fault (run record r027).
+planted fault (run record r027, and run r045 for the clock-gate run).

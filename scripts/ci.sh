@@ -51,6 +51,7 @@ gate() {
 step check_tests bash scripts/test_checks.sh
 step model_tests python3 -m unittest discover -s model
 step reset_check make xcheck
+step clock_gates make gatecheck
 
 # ----------------------------------------------------------------------------
 # Function at both levels

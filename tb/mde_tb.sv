@@ -178,6 +178,10 @@ module mde_tb;
 
   int recon_ready_pct;
 
+  // Beats 1 to 95 of a candidate offered with every tag and rate bit set,
+  // which the engine must ignore (Interface, section 4.1)
+  bit tags_set;
+
   // Reconstruction readout span of each CTU, bounded in the workload run
   localparam int READOUT_LIMIT = 416;
   bit readout_checked = 1'b0;
@@ -571,6 +575,7 @@ module mde_tb;
         if (stream_may_offer(q)) begin
           cand_valid[q] = 1'b1;
           cand_data[q] = stream_word(q, st_pos[q]);
+          if (tags_set && !beat_head[q][st_pos[q]]) cand_data[q][191:160] = '1;
           st_pending[q] = 1'b1;
         end
       end
@@ -1408,7 +1413,9 @@ module mde_tb;
 
   task automatic run_pause();
     longint start;
+    tags_set = 1'b1;
     start_case("pause");
+    src_ctu_limit = 3;
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = q == 2 ? 0 : 1;
     set_rst_n(1'b1);
 
@@ -1429,6 +1436,15 @@ module mde_tb;
       for (int q = 0; q < 4; q++) st_ctu_limit[q] = ctu + 1;
     end
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
+
+    // The source of CTU 4 comes only after stream 1 has offered the first
+    // beat that ends its CTU 3 by a sequence change, so that beat is taken
+    // on the open CTU's conditions and waits for the next source, while
+    // beat 1 is offered with its tag bits set
+    while (!(st_pos[1] < stream_total[1] && beat_ctu[1][st_pos[1]] >= 4 && cand_valid[1])) @(posedge clk);
+    repeat (200) @(posedge clk);
+    src_ctu_limit = MAX_CTUS;
+    $display("note: source of CTU 4 offered at cycle %0d, after stream 1 changed its sequence bit", cycle);
     wait_case_done(30000);
     check_counters();
   endtask
@@ -1479,6 +1495,50 @@ module mde_tb;
     wait_case_done(30000);
     check_counters();
   endtask
+
+  // ==========================================================================
+  // Clock gates of the window pipes
+  // ==========================================================================
+
+  // Reaches inside the design, so it is compiled only by the project's own
+  // clock-gate run and never into the sign-off bench. A window pipe has no
+  // work once its partition has taken no candidate beat for longer than
+  // the 20-cycle cost bound, and its three gated clocks must then stay low.
+`ifdef GATE_CHECK
+  localparam int GATE_IDLE_CYCLES = 64;
+  int gate_idle_cycles_seen;
+
+`define MDE_GATE_WATCH(q) \
+  int gate_idle_``q; \
+  int gate_edges_``q; \
+  int gate_edges_seen_``q; \
+  always @(posedge dut.u_partition_``q.u_window_pipe.operand_clk) gate_edges_``q++; \
+  always @(posedge dut.u_partition_``q.u_window_pipe.front_clk) gate_edges_``q++; \
+  always @(posedge dut.u_partition_``q.u_window_pipe.distortion_clk) gate_edges_``q++; \
+  always @(negedge clk) begin \
+    if (!dut.u_partition_``q.reset_n || scan_en || \
+        (dut.u_partition_``q.cand_valid && dut.u_partition_``q.cand_ready)) begin \
+      gate_idle_``q = 0; \
+    end else begin \
+      gate_idle_``q++; \
+    end \
+    if (gate_idle_``q > GATE_IDLE_CYCLES) begin \
+      gate_idle_cycles_seen++; \
+      if (gate_edges_``q != gate_edges_seen_``q) \
+        fail($sformatf("partition %0d: window pipe clock ran %0d cycles after its last candidate beat", q, gate_idle_``q)); \
+    end \
+    gate_edges_seen_``q = gate_edges_``q; \
+  end
+
+  `MDE_GATE_WATCH(0)
+  `MDE_GATE_WATCH(1)
+  `MDE_GATE_WATCH(2)
+  `MDE_GATE_WATCH(3)
+
+  final begin
+    $display("gatecheck: %0d idle partition cycles checked", gate_idle_cycles_seen);
+  end
+`endif
 
   // ==========================================================================
   // Main
