@@ -7,10 +7,26 @@ Johor-MDE Mode Decision Engine: Integration Notes
 
 The engine is the mode decision stage of one encoder pipe, delivered as
 one hard block, ``mde_top``, with its four partitions inside. The
-accelerator places it once in each of its eight pipes. The block is a
-6:1 rectangle of about 770 x 128 um, an estimate until the top is placed
-(Johor-MDE Specification, section 6.2). It has one supply and two clocks,
-and it routes M1 to M7 with its power on M8 and M9.
+accelerator places it once in each of its eight pipes. The block has one
+supply and two clocks, routes M1 to M7, and carries its power on M8 and
+M9. Every figure below names the run that gave it. The runs are listed in
+the project's run table, and the release run is r046.
+
+The outline is given below.
+
++------------------------------+----------------------------------------------+
+| figure                       | value                                        |
++==============================+==============================================+
+| die                          | 797.04 x 132.84 um, 6.000:1, 105,879 um2     |
++------------------------------+----------------------------------------------+
+| partitions                   | four, 155.52 x 120.42 um each, along the     |
+|                              | south edge; 0 and 1 mirrored (MY)            |
++------------------------------+----------------------------------------------+
+| routing layers               | M1 to M7; M8 and M9 carry the supply mesh    |
++------------------------------+----------------------------------------------+
+| placed cells                 | 4 x 50,771 in the partitions and 35,774 of   |
+|                              | the top's own, with 40 SRAMs (r046)          |
++------------------------------+----------------------------------------------+
 
 2. Placement in the pipe
 ========================
@@ -18,34 +34,190 @@ and it routes M1 to M7 with its power on M8 and M9.
 The block stands between the prediction and transform pipe on its south
 side and the loop filter on its north side, with its long side along the
 pipe. It is placed unrotated (R0), so that each edge faces the neighbour
-listed below.
+listed in section 3.
 
-+------+-------------------------------+-----------------------------------------------+
-| edge | neighbour                     | pins                                          |
-+======+===============================+===============================================+
-| S    | prediction and transform pipe | source, over the middle of the block, and     |
-|      |                               | candidate stream q, under partition q         |
-+------+-------------------------------+-----------------------------------------------+
-| N    | loop filter                   | reconstruction and decision, over the middle  |
-|      |                               | of the block, and ``clk``, ``rst_n`` at the   |
-|      |                               | centre                                        |
-+------+-------------------------------+-----------------------------------------------+
-| W    | chip control and test         | register port, ``clk_reg``, ``rst_reg_n``,    |
-|      |                               | scan                                          |
-+------+-------------------------------+-----------------------------------------------+
-| E    | none                          | no pins                                       |
-+------+-------------------------------+-----------------------------------------------+
+The block's origin must lie on the chip's reserved M7 grid. The M7 tracks
+of the block lie at x = x0 + 0.016 um + k x 0.064 um from its west edge
+x0, and every fourth one is reserved (section 6). The block's west edge
+must therefore lie a multiple of 0.256 um from the chip's M7 track origin,
+so that its open bands fall on the chip's reserved tracks. Its south edge
+must lie on the chip's row grid of 0.270 um and its M2 track grid.
 
-The exact pin places are given in the Johor-MDE Specification, section
-6.5, and the ports in the Johor-MDE Interface, section 2. The candidate
-pins of each stream spread under the partition that scores it, so the
-prediction pipe must deliver each stream within that partition's span.
+3. Pins
+=======
 
-The block's west edge must lie on the chip's M7 track grid (a multiple
-of 0.064 um from its origin), so that the block's reserved M7 tracks
-(section 6) coincide with chip tracks.
+All signal pins lie on the edges of the outline, M5 on the north and
+south edges and M4 on the west edge. The east edge has no pins. The pins
+by edge are listed below, with their span along the edge, measured from
+the south-west corner on the routed top of r046.
 
-3. Hand-off views
++------+-------------------------------------------+--------+--------------------+
+| edge | pins                                      | count  | span (um)          |
++======+===========================================+========+====================+
+| S    | ``cand0_valid``, ``cand0_ready``,         | 194    | x 35.6 to 128.9    |
+|      | ``cand0_data[191:0]``                     |        |                    |
++------+-------------------------------------------+--------+--------------------+
+| S    | ``cand1_*``                               | 194    | x 201.5 to 294.8   |
++------+-------------------------------------------+--------+--------------------+
+| S    | ``src_valid``, ``src_ready``,             | 162    | x 340.5 to 456.8   |
+|      | ``src_data[159:0]``                       |        |                    |
++------+-------------------------------------------+--------+--------------------+
+| S    | ``cand2_*``                               | 194    | x 502.4 to 595.7   |
++------+-------------------------------------------+--------+--------------------+
+| S    | ``cand3_*``                               | 194    | x 668.3 to 761.6   |
++------+-------------------------------------------+--------+--------------------+
+| N    | ``dec_valid``, ``dec_ready``,             | 66     | x 337.6 to 372.5   |
+|      | ``dec_data[63:0]``                        |        |                    |
++------+-------------------------------------------+--------+--------------------+
+| N    | ``recon_valid``, ``recon_ready``,         | 162    | x 373.1 to 459.7   |
+|      | ``recon_data[159:0]``                     |        |                    |
++------+-------------------------------------------+--------+--------------------+
+| N    | ``clk``, ``rst_n``                        | 2      | x 398.0 and 399.0  |
++------+-------------------------------------------+--------+--------------------+
+| W    | register port (``reg_*``), ``clk_reg``,   | 82     | y 53.2 to 128.8    |
+|      | ``rst_reg_n``                             |        |                    |
++------+-------------------------------------------+--------+--------------------+
+| W    | ``scan_en``, ``scan_in[19:0]``,           | 41     | y 63.5 to 126.5    |
+|      | ``scan_out[19:0]``                        |        |                    |
++------+-------------------------------------------+--------+--------------------+
+
+The candidate pins of each stream lie under the partition that scores
+it, so the prediction pipe must deliver each stream within that span.
+The ports and their protocol are given in the Johor-MDE Interface,
+section 2. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps.
+
+4. Clocks
+=========
+
+``clk`` enters at the centre of the north edge and runs at 709 ps.
+``clk_reg`` enters at the west edge, runs at 10 ns, and is asynchronous
+to ``clk``. In shift mode both run at 5 ns.
+
+Every register of the block is balanced to one insertion delay from the
+``clk`` pin (Johor-MDE Specification, section 7.2). The chip tree must
+deliver ``clk`` to the block's pin that much earlier than to the
+registers of the neighbouring blocks. The figures below are the flat
+timing of both levels linked, on the routed netlists and parasitics of
+r046. The derated figure is the latest clock pin with the 5% late
+derate of the constraints.
+
++--------------------------------------+-------------+-------------+--------+
+| figure                               | SS          | FF          | limit  |
++======================================+=============+=============+========+
+| insertion delay, latest register     | 610.4 ps    | 366.2 ps    | 650 ps |
++--------------------------------------+-------------+-------------+--------+
+| insertion delay, earliest register   | 542.3 ps    | 316.3 ps    |        |
++--------------------------------------+-------------+-------------+--------+
+| skew                                 | 68.0 ps     | 49.9 ps     | 120 ps |
++--------------------------------------+-------------+-------------+--------+
+| latest register with 5% late derate  | 649.2 ps    | 388.9 ps    |        |
++--------------------------------------+-------------+-------------+--------+
+| top's own registers                  | 569.1 to    | 341.0 to    |        |
+|                                      | 602.1 ps    | 364.5 ps    |        |
++--------------------------------------+-------------+-------------+--------+
+
+The Liberty views of the block give the insertion delay at its clock
+pins as the chip's tools read it. The port budgets are counted from the
+mean clock arrival at the block's registers (Johor-MDE Specification,
+section 10.3), so a neighbour's budget holds once the trees are
+balanced.
+
+5. Port budgets
+===============
+
+The budgets below are the delays outside the block, counted from the
+mean clock arrival at its registers. Every minimum delay is 0. Inputs are
+timed with a BUFx2 driver and outputs with a 5 fF load.
+
++------------------------------------------+-----+-------------+-----------+
+| ports                                    | dir | functional  | shift     |
++==========================================+=====+=============+===========+
+| ``src_valid``, ``src_data``              | in  | 320 ps      | 320 ps    |
++------------------------------------------+-----+-------------+-----------+
+| ``candq_valid``, ``candq_data``          | in  | 280 ps      | 280 ps    |
++------------------------------------------+-----+-------------+-----------+
+| ``recon_ready``, ``dec_ready``           | in  | 280 ps      | 280 ps    |
++------------------------------------------+-----+-------------+-----------+
+| ``src_ready``, ``candq_ready``,          | out | 280 ps      | 280 ps    |
+| ``recon_valid``, ``recon_data``,         |     |             |           |
+| ``dec_valid``, ``dec_data``              |     |             |           |
++------------------------------------------+-----+-------------+-----------+
+| register port inputs                     | in  | 5 ns        | 2 ns      |
++------------------------------------------+-----+-------------+-----------+
+| ``reg_ack``, ``reg_rdata``               | out | 5 ns        | 2 ns      |
++------------------------------------------+-----+-------------+-----------+
+| ``scan_en``                              | in  | 280 ps      | 280 ps    |
++------------------------------------------+-----+-------------+-----------+
+| ``scan_in``, ``scan_out``                | in, | 280 ps      | 2 ns      |
+|                                          | out |             |           |
++------------------------------------------+-----+-------------+-----------+
+
+The register port and scan chain 19 are timed against ``clk_reg``, all
+other pins against ``clk``. ``rst_n`` and ``rst_reg_n`` are bounded to one
+``clk`` period and carry no hold check. The SDC files of the hand-off
+(section 8) hold these budgets as the timer writes them.
+
+6. Reserved tracks
+==================
+
+Every fourth M7 track over the whole outline is kept free of block
+metal, power included, for chip nets that cross the pipe from north to
+south. The figures are given below.
+
++------------------------------+----------------------------------------------+
+| figure                       | value                                        |
++==============================+==============================================+
+| M7 pitch                     | 0.064 um, vertical                           |
++------------------------------+----------------------------------------------+
+| first track                  | 0.016 um from the west edge, reserved        |
++------------------------------+----------------------------------------------+
+| reserved pitch               | 0.256 um (every fourth track)                |
++------------------------------+----------------------------------------------+
+| reserved tracks              | 3,114                                        |
++------------------------------+----------------------------------------------+
+| open band                    | 0.048 um each side of the track centre       |
++------------------------------+----------------------------------------------+
+
+In the LEF abstract, M1 to M6, M8 and M9 are each one obstruction over
+the whole outline. The M7 obstruction is cut into 3,114 pieces, which
+leave exactly the open band of each reserved track free, so the chip
+router sees the reserved tracks as routable and every other M7 track as
+blocked. The rules script checks both the routed block and its abstract
+(Johor-MDE Manufacturability Rules, section 1.3), and the hand-off
+checks count the open bands again.
+
+7. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS``. Its M8 and M9 mesh runs
+over the whole outline and is fed from the chip's bumps on M9. The 3%
+static drop of the specification covers the block from its M9 pins to its
+cells, and is shared as 1.0% in a partition and 2.0% in the top's grid
+(Johor-MDE Specification, section 9.2). The figures of the sign-off runs
+are given below. The drop is read with ideal supplies on the block's M9
+pins.
+
++--------------------------------+-----------+-----------+-----------+-----------+
+| level                          | power     | drop VDD  | drop VSS  | limit     |
++================================+===========+===========+===========+===========+
+| partition, each                | 67.8 mW   | 0.71%     | 0.82%     | 1.0%      |
++--------------------------------+-----------+-----------+-----------+-----------+
+| top, with its four partitions  | 323.7 mW  | 1.16%     | 1.25%     | 2.0%      |
++--------------------------------+-----------+-----------+-----------+-----------+
+| block, the two levels added    |           | 1.87%     | 2.07%     | 3.0%      |
++--------------------------------+-----------+-----------+-----------+-----------+
+
+The power is that of the sustained workload as sign-off computes it.
+Of the top's 323.7 mW, 311.1 mW lie in its macros: the four partitions at
+67.8 mW each and the top's own eight SRAMs.
+
+The block uses 1.87% of VDD and 2.07% of VSS, the two levels' drops
+added. The chip's grid from its bumps to the block's M9 pins must
+therefore keep within the remaining 1.13% on VDD and 0.93% on
+VSS. Power and drop include the SRAMs at 1.5 mW for each
+``fakeram_256x128`` and 0.6 mW for each ``fakeram7_256x32``.
+
+8. Hand-off views
 =================
 
 The block is handed over as the views below. ``make handoff`` collects
@@ -55,117 +227,75 @@ SHA-256 and the commit it was built from in ``MANIFEST``. The commit is
 marked dirty when the tree held uncommitted changes.
 
 +--------------------------------------+----------------------------------------------+
-| file                                 | contents                                     |
+| file                                 | contents and how it is made                  |
 +======================================+==============================================+
-| ``mde_top.gds``                      | the routed block with the four partitions    |
-|                                      | merged in; the SRAMs are black boxes         |
+| ``mde_top.gds``                      | the routed block, streamed from its final    |
+|                                      | DEF with the partitions' GDS merged in; the  |
+|                                      | SRAMs are black boxes                        |
 +--------------------------------------+----------------------------------------------+
-| ``mde_top.lef``                      | outline, pins, and obstructions over M1 to   |
+| ``mde_top.lef``                      | abstract written from the final database:    |
+|                                      | outline, pins, and obstructions over M1 to   |
 |                                      | M9 that leave every reserved M7 track open   |
 +--------------------------------------+----------------------------------------------+
-| ``mde_top_SS.lib``, ``_TT.lib``,     | timing of the ports at each corner, with the |
-| ``_FF.lib``                          | insertion delay of ``clk`` and ``clk_reg``   |
+| ``mde_top_SS.lib``, ``_TT.lib``,     | timing model of the routed block at each     |
+| ``_FF.lib``                          | corner, each written in a session of its own |
+|                                      | corner, with the insertion delay of ``clk``  |
+|                                      | and ``clk_reg``                              |
 +--------------------------------------+----------------------------------------------+
-| ``mde_top.v``, ``mde_partition.v``   | the final netlists of ``mde_top`` and        |
-|                                      | ``mde_partition``                            |
+| ``mde_top.v``, ``mde_partition.v``   | the final netlists of both levels, without   |
+|                                      | taps and fill                                |
 +--------------------------------------+----------------------------------------------+
-| ``mde_top_SS_TT_FF.spef``,           | parasitics extracted from each routed level  |
-| ``mde_partition_SS_TT_FF.spef``      |                                              |
+| ``mde_top_SS_TT_FF.spef``,           | parasitics of each routed level, extracted   |
+| ``mde_partition_SS_TT_FF.spef``      | by OpenRCX with the kit's rules              |
 +--------------------------------------+----------------------------------------------+
 | ``mde_top_func.sdc``,                | the block's constraints in the functional    |
-| ``mde_top_shift.sdc``                | and the shift mode                           |
+| ``mde_top_shift.sdc``                | and the shift mode, as the timer writes them |
+|                                      | on the routed block                          |
 +--------------------------------------+----------------------------------------------+
 | ``mde_partition.lef``,               | the partition's abstract and timing views,   |
 | ``mde_partition_SS.lib``,            | which the block's sign-off reads             |
 | ``_TT.lib``, ``_FF.lib``             |                                              |
 +--------------------------------------+----------------------------------------------+
-
-The SRAMs (``fakeram_256x128``, ``fakeram7_256x32``) have no layout in the
-kit. They stay empty cells in the GDS and are represented by their LEF
-pins, so the chip's DRC and LVS must take them as black boxes.
+| ``rules.json``                       | the manufacturability rules derived from the |
+|                                      | kit, for the chip-level rule check           |
++--------------------------------------+----------------------------------------------+
 
 ASAP7 has one set of RC rules, which serves the slow and the fast corner.
 Each level therefore has one SPEF, named for the corners SS, TT and FF
-that it serves.
+that it serves. The Liberty views are timed without the port driver of
+the block's constraints, since the chip times its own drivers. With
+several corners loaded in one session the fast view would take slow
+delays and hide hold misses at the chip. The hand-off checks hold each
+fast view's clock-to-output under 0.9 of the slow one.
 
-Each Liberty view was written in a session of its own corner, because
-with several corners loaded the fast view takes slow delays and hides
-hold misses at the chip. The views are timed without the port driver of
-the block's constraints, since the chip times its own drivers. The SDC
-files are the constraints as the timer writes them on the routed block,
-with propagated clocks and the port budgets referred to a register clock
-pin near the mean clock arrival.
+The manufacturability rules script and the way chip integration runs it
+are given in the Johor-MDE Manufacturability Rules, section 5.
 
-The manufacturability rules script and ``rules.json`` (Johor-MDE
-Manufacturability Rules, section 5) and the run records go with the
-views.
-
-4. Clocks
-=========
-
-``clk`` enters at the centre of the north edge and runs at 709 ps.
-``clk_reg`` enters at the west edge, runs at 10 ns, and is asynchronous
-to ``clk``. In shift mode both run at 5 ns.
-
-Every register of the block is balanced to one insertion delay of about
-600 ps from the ``clk`` pin, at most 650 ps, with at most 120 ps of skew
-(Johor-MDE Specification, section 7.2). The chip tree must deliver
-``clk`` to the block's pin that much earlier than to the registers of the
-neighbouring blocks, so that they are balanced with the pipe's other
-blocks. The Liberty view gives the measured figure. The port budgets are
-counted from the mean clock arrival at the block's registers (Johor-MDE
-Specification, section 10.3), so a neighbour's budget holds once the
-trees are balanced.
-
-5. Resets
-=========
+9. Resets and scan
+==================
 
 ``rst_n`` and ``rst_reg_n`` are active low and asynchronous at the pins.
 They are synchronized inside the block, so the chip needs no reset
-synchronizer of its own for them. Their wires are bounded to one ``clk``
-period and carry no hold check. At power-on both resets must be held for
-at least 4 cycles of each clock. The effect of each reset alone is given
-in the Johor-MDE Interface, section 8.
+synchronizer of its own for them. At power-on both resets must be held
+for at least 4 cycles of each clock. The effect of each reset alone is
+given in the Johor-MDE Interface, section 8.
 
-6. Power and reserved tracks
-============================
-
-The block has one supply, ``VDD`` and ``VSS``. Its M8 and M9 mesh carries
-the current along the block and is fed from the chip's bumps on M9. The
-block's share of the static drop is 3% on each rail, from its M9 pins to
-its cells (Johor-MDE Specification, section 9.2). Any drop between the
-bumps and the block's M9 pins is the chip's own.
-
-Every fourth M7 track over the whole outline is kept free of block metal,
-power included, for chip nets that cross the pipe from north to south.
-The track positions and the open band around each are given in the
-Johor-MDE Manufacturability Rules, section 1.3. The LEF abstract leaves
-these bands open, and the rules script checks that the layout does too.
-
-7. Scan
-=======
-
-The block has 20 scan chains, with ``scan_en``, ``scan_in[19:0]`` and
-``scan_out[19:0]`` on its west edge. Chains 0 to 18 shift on ``clk`` and
-chain 19 on ``clk_reg``. The chains, their lengths and their inversion
-are given in the Johor-MDE Specification, section 8. ``scan_en`` must be 0
-in functional operation. Shift runs at 200 MHz with ``scan_en`` at 1, and
-the scan pins have 2 ns budgets in that mode.
-
-8. Register port
-================
+The block has 20 scan chains. Chains 0 to 18 shift on ``clk`` and chain
+19 on ``clk_reg``. The chains, their lengths and their inversion are given
+in the Johor-MDE Specification, section 8. ``scan_en`` must be 0 in
+functional operation. Shift runs at 200 MHz with ``scan_en`` at 1.
 
 The register port is a four-phase request and acknowledge handshake on
-``clk_reg``, with a 12-bit word address and 32-bit data. The chip's
-register host connects to it directly. Its pins have 5 ns budgets from
-the mean ``clk_reg`` arrival. The handshake and the register map are given
-in the Johor-MDE Interface, section 7.
+``clk_reg``, given with the register map in the Johor-MDE Interface,
+section 7.
 
-9. Status
-=========
+10. Estimates
+=============
 
-Both levels are routed to GDS and signed off: the partition in run r041a
-and the top, with the partition as a hardened block, in run r041b. The
-hand-off views of section 3 are collected by ``make handoff``. Every
-figure that rests on the typical-only SRAM views, and the power and drop
-figures that include the SRAMs, are estimates.
+The kit's SRAMs have typical timing views only and no layout. The
+figures that rest on them are estimates: every timing figure of a path
+that starts or ends at an SRAM (under a 10% derate at SS and FF), the
+power and drop figures, which count the SRAMs at their stated power, and
+the DRC and LVS of the GDS, in which the SRAMs are black boxes taken by
+their LEF pins. The chip's DRC and LVS must also take them as black
+boxes until their layout is merged.

@@ -1343,7 +1343,8 @@ enable stands high before that edge) and ``scan_en`` held at 0.
 +-------------------------------+---------------------------------------------------+
 
 Two further draws of the mutants group at each level (seeds 1 and 2,
-run r045) left the survivors below besides the clock-gate class above.
+run r045) and the top's default draw of the release run r046 left the
+survivors below besides the clock-gate class above.
 None has a test or a proof yet, so each stays listed. Where a first
 examination found how the mutant might be reached, it is noted.
 
@@ -1406,6 +1407,10 @@ examination found how the mutant might be reached, it is noted.
 +----------------+---------------------------------------------------+-----------------------------+
 | top 2, 97      | reset of the request synchronizer held off        | not examined                |
 |                | (mde_sync.sv, line 15)                            |                             |
++----------------+---------------------------------------------------+-----------------------------+
+| top default, 2 | ``~first_admit`` stuck at 1 in the close step of  | caught in r043b with the    |
+|                | partition 1 (mde_candidate_sequencer.sv, line 146)| earlier pause run, survives |
+|                |                                                   | the pause run of d1ecb07    |
 +----------------+---------------------------------------------------+-----------------------------+
 
 11.3 RTL assertions

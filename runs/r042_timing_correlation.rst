@@ -2,9 +2,9 @@
 .. r042_timing_correlation.rst    Flow timing against sign-off at the top
 .. ===========================================================================
 
-================================================
+===================================================
 r042: the flow's timing of the top against sign-off
-================================================
+===================================================
 
 The top of run r041b met setup by +5.1 ps in the flow's final report and
 by +1.9 ps in sign-off, and run r038 had found the flow placing a

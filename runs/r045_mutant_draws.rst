@@ -111,3 +111,16 @@ killed, the four gate-held-on mutants are caught by the clock-gate run,
 and the other nineteen have neither a test nor a proof. The Johor-MDE
 Specification, section 11.2, lists each with the first notes on how it
 might be reached.
+
+The top's default draw of the release run (r046) has one survivor that
+the same draw caught in r043b, before the pause run changed:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/mde_candidate_sequencer.sv:146: '~first_admit'
+   stuck at 1 in 'first_try & ~first_admit', in the logic of
+   u_partition_1.u_candidate_sequencer.step_change
+
+The new pause run no longer reaches the case that caught it, so the
+bench change traded one catch for another. It stays listed in the
+specification until a run that holds both cases is added.
