@@ -20,7 +20,7 @@ tree, less a comment.
 The worst setup path of r041b in sign-off runs from ``recon_ready`` to
 ``u_result_emitter.credits[4]``. Its input delay of 280 ps counts from
 the clock pin of the register nearest the mean clock arrival, which the
-SDC's helper picks when the SDC is read. The same database was timed in
+SDC's at_mean_arrival procedure picks when the SDC is read. The same database was timed in
 the layout tool four ways, each changing one thing, and compared with
 sign-off's own report:
 
@@ -76,7 +76,7 @@ budget, every partition clock pin and every repair decision was made on
 a clock that sign-off does not see.
 
 **Port reference.** The flow read the SDC before the parasitics, so the
-helper chose its reference register from unextracted arrivals, a register
+procedure chose its reference register from unextracted arrivals, a register
 that is 28 ps earlier than the mean once the parasitics are in. Every
 input and output budget of the top was then timed from too early a clock.
 
