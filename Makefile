@@ -705,12 +705,15 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 # Both levels from a clean build to GDS, the whole sign-off of each, the
 # partition first since the top's check of levels reads its run, and the
-# project's own checks. It runs outside CI.
+# project's own checks. It runs outside CI. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the same runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) LEVEL=mde_partition final views
-	signoff run signoff/mde_partition.toml
+	signoff run signoff/mde_partition.toml $(SIGNOFF_FLAGS)
 	$(MAKE) LEVEL=mde_top final views
-	signoff run signoff/mde_top.toml
+	signoff run signoff/mde_top.toml $(SIGNOFF_FLAGS)
 	python3 scripts/mfg_rules.py check --level partition --def $(BUILD)/mde_partition/final.def \
 	    --lef $(BUILD)/mde_partition/views/mde_partition.lef --rules $(RULES_DIR)/rules.json
 	python3 scripts/mfg_rules.py check --level top --def $(BUILD)/mde_top/final.def \

@@ -4,75 +4,106 @@
 # ============================================================================
 
 import argparse
+import collections
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db
 
+WINDOW_UM = 10.0
+SMALL_UM = 2.0
 
-def window_centre(path):
-    """Die size and the middle of the shapes that one window's GDS holds."""
+
+def window_place(path):
+    """Die grid and the grid square that one window's GDS was cut from.
+
+    A window's GDS holds every shape that touches the window and a small
+    margin around it, each shape whole, and the nearest tap. The square
+    that holds the most small shapes (vias, cell internals, pins) is the
+    window itself, since its neighbours contribute only the margin.
+    """
     layout = klayout.db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
-    lefts, rights, bottoms, tops = [], [], [], []
-    for index in layout.layer_indexes():
-        region = klayout.db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+    width, height = die.width() / columns, die.height() / rows
 
-        # Layers that run across the die (the outline, long straps) say
-        # nothing of the window's place.
-        if box.width() > 20 or box.height() > 20:
-            continue
-        lefts.append(box.left)
-        rights.append(box.right)
-        bottoms.append(box.bottom)
-        tops.append(box.top)
-    if not lefts:
-        return die, None
-    x = (statistics.median(lefts) + statistics.median(rights)) / 2
-    y = (statistics.median(bottoms) + statistics.median(tops)) / 2
-    return die, (x, y)
+    counts = collections.Counter()
+    for index in layout.layer_indexes():
+        for shape in klayout.db.Region(top.begin_shapes_rec(index)).each():
+            box = shape.bbox().to_dtype(layout.dbu)
+            if box.width() > SMALL_UM or box.height() > SMALL_UM:
+                continue
+            centre = box.center()
+            column = min(columns - 1, max(0, int((centre.x - die.left) / width)))
+            row = min(rows - 1, max(0, int((centre.y - die.bottom) / height)))
+            counts[column, row] += 1
+    if not counts:
+        return (columns, rows), None
+    return (columns, rows), counts.most_common(1)[0][0]
+
+
+def folder_places(folder):
+    """Grid and places of one draw, from its window GDS or its saved list."""
+    saved = folder.rstrip("/") + ".places"
+    files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    if not files and os.path.exists(saved):
+        with open(saved) as handle:
+            columns, rows, count = map(int, handle.readline().split())
+            places = {tuple(map(int, line.split())) for line in handle if line.strip()}
+        return (columns, rows), count, places, None
+    if not files:
+        return None, 0, set(), f"no window GDS and no {saved}"
+    grid, places = None, set()
+    for path in files:
+        die_grid, place = window_place(path)
+        if grid not in (None, die_grid):
+            return None, 0, set(), f"{path} is of another die"
+        grid = die_grid
+        if place is None:
+            return None, 0, set(), f"cannot place {path}"
+        places.add(place)
+    return grid, len(files), places, None
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Windows of the die judged by DRC draws of one level")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs of one level")
+    parser.add_argument("--save", action="store_true", help="write FOLDER.places beside each folder")
+    parser.add_argument("--missing", action="store_true", help="list the squares no draw judged")
     arguments = parser.parse_args(argv)
 
-    seen = set()
-    grid = None
+    seen, grid = set(), None
     for folder in arguments.folders:
-        files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
-        if not files:
-            print(f"drc_coverage: no window GDS in {folder}")
+        folder_grid, count, places, error = folder_places(folder)
+        if error:
+            print(f"drc_coverage: {folder}: {error}")
             return 2
-        keys = set()
-        for path in files:
-            die, centre = window_centre(path)
-            columns = math.ceil(die.width() / 10 - 1e-6)
-            rows = math.ceil(die.height() / 10 - 1e-6)
-            if grid not in (None, (columns, rows)):
-                print(f"drc_coverage: {folder} is of another die")
-                return 2
-            grid = (columns, rows)
-            if centre is None:
-                print(f"drc_coverage: cannot place {path}")
-                return 2
-            column = min(columns - 1, int(centre[0] / (die.width() / columns)))
-            row = min(rows - 1, int(centre[1] / (die.height() / rows)))
-            keys.add((column, row))
-        seen |= keys
-        print(f"{folder}: {len(files)} windows, {len(keys)} places")
+        if grid not in (None, folder_grid):
+            print(f"drc_coverage: {folder} is of another die")
+            return 2
+        grid = folder_grid
+        if len(places) != count:
+            print(f"drc_coverage: {folder}: {count} windows fell on {len(places)} places")
+            return 2
+        if arguments.save:
+            with open(folder.rstrip("/") + ".places", "w") as handle:
+                handle.write(f"{grid[0]} {grid[1]} {count}\n")
+                handle.writelines(f"{column} {row}\n" for column, row in sorted(places))
+        seen |= places
+        print(f"{folder}: {count} windows")
+
     total = grid[0] * grid[1]
     print(f"drc_coverage: {len(seen)} of {total} windows judged ({100.0 * len(seen) / total:.1f}%), "
           f"grid {grid[0]} x {grid[1]}")
+    if arguments.missing:
+        missing = sorted(set((column, row) for column in range(grid[0]) for row in range(grid[1])) - seen)
+        print("drc_coverage: not judged (column row, from the south-west): "
+              + " ".join(f"{column},{row}" for column, row in missing))
     return 0
 
 
