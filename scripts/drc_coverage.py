@@ -75,9 +75,10 @@ def main(argv=None):
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs of one level")
     parser.add_argument("--save", action="store_true", help="write FOLDER.places beside each folder")
     parser.add_argument("--missing", action="store_true", help="list the squares no draw judged")
+    parser.add_argument("--markers", action="store_true", help="count the draws' markers by rule, each place once")
     arguments = parser.parse_args(argv)
 
-    seen, grid = set(), None
+    seen, grid, markers = set(), None, set()
     for folder in arguments.folders:
         folder_grid, count, places, error = folder_places(folder)
         if error:
@@ -96,10 +97,26 @@ def main(argv=None):
                 handle.writelines(f"{column} {row}\n" for column, row in sorted(places))
         seen |= places
         print(f"{folder}: {count} windows")
+        if arguments.markers:
+            report = os.path.join(folder, "violations.txt")
+            if not os.path.exists(report):
+                print(f"drc_coverage: {folder}: no violations.txt")
+                return 2
+            with open(report) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) != 5:
+                        print(f"drc_coverage: {report}: cannot read '{line.strip()}'")
+                        return 2
+                    markers.add((fields[0], tuple(fields[1:])))
 
     total = grid[0] * grid[1]
     print(f"drc_coverage: {len(seen)} of {total} windows judged ({100.0 * len(seen) / total:.1f}%), "
           f"grid {grid[0]} x {grid[1]}")
+    if arguments.markers:
+        by_rule = collections.Counter(rule for rule, _ in markers)
+        print("drc_coverage: markers by rule: "
+              + " ".join(f"{rule} {count}" for rule, count in sorted(by_rule.items())))
     if arguments.missing:
         missing = sorted(set((column, row) for column in range(grid[0]) for row in range(grid[1])) - seen)
         print("drc_coverage: not judged (column row, from the south-west): "
