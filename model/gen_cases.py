@@ -428,6 +428,13 @@ def case_pause():
     plan = builder.add_ctu(source=natural_source(np.random.default_rng(1011)))
     for q in range(4):
         plan.items[q] = [quad(("noise", 3)), quad(("blur", 2))]
+
+    # Stream 1 ends CTU 4 by the sequence bit too, this time with the next
+    # source long in place, so that its first beat of CTU 5 goes at once
+    plan.last_flag[1] = False
+    plan = builder.add_ctu(source=natural_source(np.random.default_rng(1012)))
+    for q in range(4):
+        plan.items[q] = [quad(("noise", 2)), quad(("offset", 2))]
     return builder
 
 

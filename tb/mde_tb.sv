@@ -1435,7 +1435,7 @@ module mde_tb;
       $display("note: CTU %0d decided and sent %0d cycles into the pause", ctu, cycle - start);
       for (int q = 0; q < 4; q++) st_ctu_limit[q] = ctu + 1;
     end
-    for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = q == 1 ? 4 : MAX_CTUS;
 
     // The source of CTU 4 comes only after stream 1 has offered the first
     // beat that ends its CTU 3 by a sequence change, so that beat is taken
@@ -1445,6 +1445,20 @@ module mde_tb;
     repeat (200) @(posedge clk);
     src_ctu_limit = MAX_CTUS;
     $display("note: source of CTU 4 offered at cycle %0d, after stream 1 changed its sequence bit", cycle);
+
+    // Stream 1 ends CTU 4 the same way, but offers that first beat only once
+    // nothing can hold it, so the beat and beat 1 behind it go at full rate
+    start = cycle;
+    while (!admission_known(1, first_beat_of(1, 5))) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail("first beat of CTU 5 on stream 1 never free to go");
+        dump_state();
+        break;
+      end
+    end
+    st_ctu_limit[1] = MAX_CTUS;
+    $display("note: stream 1 offers CTU 5 from cycle %0d", cycle);
     wait_case_done(30000);
     check_counters();
   endtask
