@@ -424,6 +424,7 @@ def case_pause():
     plan.items[1] = [quad(("noise", 4)), share(("noise", 1)), share(("noise", 2)), quad(("noise", 1))]
     plan.last_flag[1] = False
     plan.last_flag[0] = False
+    plan.last_flag[3] = False
     plan.items[0].append(close())
     plan = builder.add_ctu(source=natural_source(np.random.default_rng(1011)))
     for q in range(4):

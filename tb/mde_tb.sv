@@ -1436,6 +1436,7 @@ module mde_tb;
       for (int q = 0; q < 4; q++) st_ctu_limit[q] = ctu + 1;
     end
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = q == 1 ? 4 : MAX_CTUS;
+    st_stop[3] = first_beat_of(3, 4) + 1;
 
     // The source of CTU 4 comes only after stream 1 has offered the first
     // beat that ends its CTU 3 by a sequence change, so that beat is taken
@@ -1445,6 +1446,13 @@ module mde_tb;
     repeat (200) @(posedge clk);
     src_ctu_limit = MAX_CTUS;
     $display("note: source of CTU 4 offered at cycle %0d, after stream 1 changed its sequence bit", cycle);
+
+    // Stream 3 ends CTU 3 the same way but offers nothing behind that first
+    // beat until well after stream 1 has gone on, so the beat leaves the port
+    // register in a cycle without a beat on the pins
+    while (st_pos[1] < first_beat_of(1, 4) + 2) @(posedge clk);
+    repeat (100) @(posedge clk);
+    st_stop[3] = MAX_BEATS;
 
     // Stream 1 ends CTU 4 the same way, but offers that first beat only once
     // nothing can hold it, so the beat and beat 1 behind it go at full rate
@@ -1518,6 +1526,8 @@ module mde_tb;
   // clock-gate run and never into the sign-off bench. A window pipe has no
   // work once its partition has taken no candidate beat for longer than
   // the 20-cycle cost bound, and its three gated clocks must then stay low.
+  // A first beat held in the port register enters the pipe later, so a beat
+  // into the pipe also counts as taken.
 `ifdef GATE_CHECK
   localparam int GATE_IDLE_CYCLES = 64;
   int gate_idle_cycles_seen;
@@ -1530,7 +1540,7 @@ module mde_tb;
   always @(posedge dut.u_partition_``q.u_window_pipe.front_clk) gate_edges_``q++; \
   always @(posedge dut.u_partition_``q.u_window_pipe.distortion_clk) gate_edges_``q++; \
   always @(negedge clk) begin \
-    if (!dut.u_partition_``q.reset_n || scan_en || \
+    if (!dut.u_partition_``q.reset_n || scan_en || dut.u_partition_``q.u_window_pipe.in_valid || \
         (dut.u_partition_``q.cand_valid && dut.u_partition_``q.cand_ready)) begin \
       gate_idle_``q = 0; \
     end else begin \
