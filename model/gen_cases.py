@@ -452,14 +452,15 @@ def case_ahead():
             plan.items[q] = [quad(("noise", amplitude), rate=int(rng.integers(50, 150)))
                              for amplitude in (64, 40, 24, 12, 5)]
 
-    # 6-8: stream 3 sends its shares well ahead of the other streams. In CTU 7
-    # it closes with four shares before stream 0 closes with one, so that
-    # shares 1 to 3 are unmatched and share 0 is matched late.
+    # 6-8: streams 1 and 3 send their shares in CTUs 6 and 8 well ahead of
+    # the other streams, so that the share queues of both fill past their
+    # heads. In CTU 7 stream 3 closes with four shares before stream 0 closes
+    # with one, so that shares 1 to 3 are unmatched and share 0 is matched late.
     plan = builder.add_ctu(tables[6])
     for q in range(4):
         low = [quad(random_recipe(rng, 2)) for _ in range(2)]
         shares = [share(("noise", 1 + q)) for _ in range(3)]
-        plan.items[q] = shares + low if q == 3 else low + shares
+        plan.items[q] = shares + low if q in (1, 3) else low + shares
     plan = builder.add_ctu(tables[7])
     plan.items[3] = [share(("noise", 2)) for _ in range(4)]
     plan.items[0] = [share(("noise", 1))] + [quad(random_recipe(rng, 1)) for _ in range(4)]
@@ -469,7 +470,7 @@ def case_ahead():
     for q in range(4):
         low = [quad(random_recipe(rng, 2)) for _ in range(2)]
         shares = [share(("noise", 2)) for _ in range(2)]
-        plan.items[q] = shares + low if q == 3 else low + shares
+        plan.items[q] = shares + low if q in (1, 3) else low + shares
 
     # 9-13: stream 2 stops inside CTU 11 while the others run up to CTU 13
     for index in range(9, 14):
