@@ -396,6 +396,16 @@ def case_errors():
     # 8: normal end
     plan = builder.add_ctu(normal)
     plain_ctu(builder, plan, 2, [0])
+
+    # 9-127: empty CTUs, so that the CTU count of every stream passes 127
+    # before the candidates of CTU 128
+    flat = checker_source()
+    for _ in range(9, 128):
+        plan = builder.add_ctu(normal, flat)
+        for q in range(4):
+            plan.items[q] = [close()]
+    plan = builder.add_ctu(normal)
+    plain_ctu(builder, plan, 2, [1])
     return builder
 
 

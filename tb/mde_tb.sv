@@ -10,7 +10,7 @@ module mde_tb;
   // Limits and register map
   // ==========================================================================
 
-  localparam int MAX_CTUS     = 16;
+  localparam int MAX_CTUS     = 160;
   localparam int MAX_SOURCE   = MAX_CTUS * 384;
   localparam int MAX_BEATS    = 8192;
   localparam int MAX_UPDATES  = 1024;
@@ -18,6 +18,7 @@ module mde_tb;
   localparam int MAX_REQUESTS = 512;
   localparam int MAX_ERRORS   = 12;
   localparam longint MAX_CYCLES   = 40000;
+  localparam longint LONG_CYCLES  = 100000;
   localparam longint STALL_CYCLES = 6000;
 
   localparam logic [11:0] REG_LAMBDA        = 12'h000;
@@ -148,6 +149,7 @@ module mde_tb;
   int     period_ps;
   longint cycle;
   int     error_count;
+  longint cycle_limit;
   bit     [31:0] prng [8];
 
   // port drivers
@@ -1384,11 +1386,14 @@ module mde_tb;
     check_counters();
   endtask
 
+  // The errors case runs to 129 CTUs, most of them empty, so that the CTU
+  // count of every stream passes 127 before the candidates of the last one.
   task automatic run_errors();
     logic [31:0] remaining;
+    cycle_limit = LONG_CYCLES;
     start_case("errors");
     set_rst_n(1'b1);
-    wait_case_done(30000);
+    wait_case_done(LONG_CYCLES - 10000);
     check_counters();
     remaining = {23'h0, expected_status} & ~32'h100;
     reg_write_word(REG_STATUS, 32'h0000_0100);
@@ -1577,6 +1582,7 @@ module mde_tb;
     scan_in = '0;
     cycle = 0;
     error_count = 0;
+    cycle_limit = MAX_CYCLES;
     drivers_on = 1'b0;
     judging = 1'b0;
     strict_records = 1'b1;
@@ -1625,7 +1631,7 @@ module mde_tb;
 
     fork
       begin : watchdog
-        while (cycle < MAX_CYCLES) begin
+        while (cycle < cycle_limit) begin
           repeat (1000) @(posedge clk);
           if (judging && cycle - last_transfer_cycle > STALL_CYCLES) begin
             fail($sformatf("no transfer for %0d cycles", cycle - last_transfer_cycle));
