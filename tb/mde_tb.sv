@@ -1464,6 +1464,14 @@ module mde_tb;
     st_stop[2] = first_beat_of(2, 11) + 96;
     set_rst_n(1'b1);
 
+    // Stream 3 runs 90 cycles behind the others from CTU 1 until they start
+    // CTU 5. The summary of each CTU then leaves as the first records of the
+    // next one arrive from streams 0 to 2.
+    while (ctu_start_cycle[3][1] < 0) @(posedge clk);
+    st_delay[3] = 90;
+    while (ctu_start_cycle[0][5] < 0 || ctu_start_cycle[1][5] < 0 || ctu_start_cycle[2][5] < 0) @(posedge clk);
+    for (int q = 0; q < 3; q++) st_delay[q] = 90;
+
     // Stall once quadrant 0 of CTU 9 has left, so that partition 0 keeps one
     // output and its stream is held by the undecided CTUs alone.
     while (recon_count < 9 * 384 + 96) @(posedge clk);
