@@ -274,6 +274,25 @@ def case_offsets():
         plan = builder.add_ctu()
         plain_ctu(builder, plan, 3, positions if index % 2 == 0 else positions[::-1],
                   favour_unsplit=index % 2 == 0)
+
+    # 4: streams 0 to 2 queue three shares before stream 3 sends its first.
+    # Share 1 is kept, share 2 dropped and share 3 kept, and the unsplit
+    # candidate wins. Each kept share 3 is written to a slot below that of
+    # share 1, which it replaces: on streams 0 and 2 a dropped quadrant
+    # candidate frees the slot, on stream 1 a better one retires the best in
+    # slot 0. Its items draw no random numbers when planned, so CTUs 0 to 3
+    # stay as they were.
+    plan = builder.add_ctu(source=natural_source(np.random.default_rng(304)))
+    for q in (0, 2):
+        plan.items[q] = [quad(("noise", 4), rate=100), quad(("noise", 12), rate=100),
+                         share(("noise", 3), rate=50), quad(("noise", 16), rate=100),
+                         share(("noise", 8), rate=50), share(("copy",), rate=50)]
+    plan.items[1] = [quad(("noise", 12), rate=100), share(("noise", 3), rate=50),
+                     share(("noise", 8), rate=50), quad(("noise", 4), rate=100),
+                     quad(("noise", 16), rate=100), share(("copy",), rate=50)]
+    plan.items[3] = [quad(("noise", amplitude), rate=100) for amplitude in (4, 6, 8, 10, 12, 14)]
+    plan.items[3] += [share(("noise", 3), rate=50), share(("noise", 8), rate=50),
+                      share(("copy",), rate=50)]
     return builder
 
 

@@ -1231,11 +1231,17 @@ module mde_tb;
       while (!streams_at(ctu)) @(posedge clk);
       for (int q = 0; q < 4; q++) begin
         st_delay[q] = ctu == 2 ? q : 3 - q;
-        st_ctu_limit[q] = ctu == 2 ? 2 : MAX_CTUS;
+        st_ctu_limit[q] = ctu;
       end
     end
+
+    // CTU 4 starts together on every stream with all slots free, so that
+    // its slots are taken in the order the case plans
+    while (!streams_at(4)) @(posedge clk);
+    wait_drained(3, 3000);
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
     wait_case_done(30000);
-    for (int ctu = 0; ctu < 4; ctu++) show_starts(ctu);
+    for (int ctu = 0; ctu < 5; ctu++) show_starts(ctu);
     check_counters();
   endtask
 
