@@ -928,6 +928,14 @@ module mde_tb;
       end
       reg_state = 0;
       reg_req = 1'b0;
+
+      // the next request is set up while reg_req is low
+      if (rq_head < rq_tail) begin
+        slot = rq_head % MAX_REQUESTS;
+        reg_write = rq_write[slot];
+        reg_addr = rq_addr[slot];
+        reg_wdata = rq_wdata[slot];
+      end
       return;
     end
     case (reg_state)
@@ -1346,6 +1354,7 @@ module mde_tb;
     logic [31:0] again;
     logic [15:0] lambda_before;
     int transfers;
+    int weight;
     table_hold_from = 2;
     start_case("reset_reg");
     set_rst_n(1'b1);
@@ -1379,6 +1388,31 @@ module mde_tb;
     repeat (20) @(posedge clk_reg);
     reg_read_word(REG_LAMBDA, again);
     if (again !== value) fail($sformatf("LAMBDA changed from %h to %h after rst_reg_n", value, again));
+
+    // A pulse of two clk_reg edges ends while the host side still holds the
+    // write, so the engine side repeats it. The requester has meanwhile set
+    // up a weight read, and the repeated write must keep its own address.
+    weight = 1 + next_random(CH_SCENE) % 15;
+    junk = next_random(CH_SCENE);
+    junk[7:0] = ~weight_of(shadow_tables, weight);
+    lambda_before = shadow_tables[15:0];
+    reg_enqueue(1'b1, REG_LAMBDA, junk, CHECK_NONE, '0, '0);
+    reg_enqueue(1'b0, REG_WEIGHT + 12'(weight), '0, CHECK_EQUAL,
+                {24'h0, weight_of(shadow_tables, weight)}, '0);
+    while (reg_req !== 1'b1) @(posedge clk);
+    @(posedge clk_reg);
+    #1ns;
+    rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_reg);
+    #5ns;
+    rst_reg_n = 1'b1;
+    reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EITHER, {16'h0, lambda_before}, {16'h0, junk[15:0]});
+    reg_wait_idle();
+    value = rq_result[(rq_tail - 1) % MAX_REQUESTS];
+    shadow_tables[15:0] = value[15:0];
+    $display("note: the write in flight at the short rst_reg_n %0s",
+             value[15:0] == junk[15:0] ? "took effect" : "was dropped");
+    reg_expect(REG_WEIGHT + 12'(weight), {24'h0, weight_of(shadow_tables, weight)});
     table_hold_from = MAX_CTUS;
     wait_case_done(30000);
     check_counters();
