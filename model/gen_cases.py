@@ -264,6 +264,14 @@ def case_backpressure():
         plan = builder.add_ctu(POWER_ON if index == 0 else tables)
         positions = [[int(builder.rng.integers(0, 6))] for _ in range(4)]
         plain_ctu(builder, plan, 5, positions)
+
+    # 4: each stream ends on an exact copy at rate 0, a new best whose record
+    # is made while the decision port stalls. The plan draws nothing from the
+    # case's generator, so CTUs 0 to 3 stay as they were.
+    plan = builder.add_ctu(tables, natural_source(np.random.default_rng(2020)))
+    for q in range(4):
+        plan.items[q] = [quad(("noise", 6)), share(("noise", 2)), quad(("blur", 2)),
+                         quad(("copy",), rate=0)]
     return builder
 
 

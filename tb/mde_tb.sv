@@ -203,6 +203,7 @@ module mde_tb;
   bit  dec_hold;
   logic [63:0] dec_hold_data;
   longint summary_a_cycle [MAX_CTUS];
+  int  records_ahead;
   int  transfer_count;
   longint last_transfer_cycle;
   longint first_source_cycle;
@@ -749,6 +750,7 @@ module mde_tb;
       end
       2'b01: begin
         if (expect_beat_b) fail($sformatf("best-update record %h between summary A and B", dec_data));
+        if (int'(dec_data[61:48]) == summary_ctu) records_ahead++;
         check_update(dec_data);
       end
       default: fail($sformatf("decision beat %h of unknown kind", dec_data));
@@ -1186,7 +1188,13 @@ module mde_tb;
     $display("FIGURE drain_cycles %0d", last_output_cycle - last_candidate_cycle);
   endtask
 
+  // The last CTU starts once the summaries before it have left. The decision
+  // port then stalls from before the costs of its final candidates until long
+  // after its summary must be waiting, so the summary leaves ahead of the
+  // records still waiting (Interface, section 6.3). Only the beat held in the
+  // port may precede it.
   task automatic run_backpressure();
+    int last;
     recon_ready_pct = 50;
     dec_ready_pct = 35;
     stall_start_pct = 4;
@@ -1194,7 +1202,35 @@ module mde_tb;
     st_gap_pct = 5;
     strict_records = 1'b0;
     start_case("backpressure");
+    last = ctu_total - 1;
+    src_ctu_limit = last - 1;
+    for (int q = 0; q < 4; q++) begin
+      st_ctu_limit[q] = last - 1;
+      st_stop[q] = stream_total[q] - 96;
+    end
     set_rst_n(1'b1);
+    while (summary_ctu < last) @(posedge clk);
+    src_ctu_limit = MAX_CTUS;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
+
+    // stall with every stream before its final candidate
+    while (!(st_pos[0] == st_stop[0] && st_pos[1] == st_stop[1] && st_pos[2] == st_stop[2]
+             && st_pos[3] == st_stop[3])) @(posedge clk);
+    dec_stall = MAX_CYCLES;
+    repeat (2) @(posedge clk);
+    for (int q = 0; q < 4; q++) st_stop[q] = MAX_BEATS;
+    while (!(st_pos[0] == stream_total[0] && st_pos[1] == stream_total[1]
+             && st_pos[2] == stream_total[2] && st_pos[3] == stream_total[3])) @(posedge clk);
+    repeat (300) @(posedge clk);
+    records_ahead = 0;
+    dec_stall = 0;
+    while (summary_a_cycle[last] < 0) @(posedge clk);
+    $display("note: %0d best-update records of CTU %0d left after the stall, ahead of its summary",
+             records_ahead, last);
+    if (records_ahead > 1) begin
+      fail($sformatf("%0d best-update records of CTU %0d left ahead of its waiting summary",
+                     records_ahead, last));
+    end
     wait_case_done(30000);
     check_counters();
   endtask
@@ -1631,6 +1667,7 @@ module mde_tb;
     recon_total = 0;
     recon_count = 0;
     summary_ctu = 0;
+    records_ahead = 0;
     expect_beat_b = 1'b0;
     recon_hold = 1'b0;
     dec_hold = 1'b0;
