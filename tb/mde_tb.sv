@@ -1425,9 +1425,9 @@ module mde_tb;
     reg_read_word(REG_LAMBDA, again);
     if (again !== value) fail($sformatf("LAMBDA changed from %h to %h after rst_reg_n", value, again));
 
-    // A pulse of two clk_reg edges ends while the host side still holds the
-    // write, so the engine side repeats it. The requester has meanwhile set
-    // up a weight read, and the repeated write must keep its own address.
+    // A pulse of two clk_reg edges ends before the host side drops the write,
+    // so the engine side still carries it out. The requester has meanwhile
+    // set up a weight read, and the write must keep its own address.
     weight = 1 + next_random(CH_SCENE) % 15;
     junk = next_random(CH_SCENE);
     junk[7:0] = ~weight_of(shadow_tables, weight);
