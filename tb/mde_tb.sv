@@ -205,6 +205,7 @@ module mde_tb;
   bit  dec_hold;
   logic [63:0] dec_hold_data;
   longint summary_a_cycle [MAX_CTUS];
+  int  records_ahead;
   int  transfer_count;
   longint last_transfer_cycle;
   longint first_source_cycle;
@@ -751,6 +752,7 @@ module mde_tb;
       end
       2'b01: begin
         if (expect_beat_b) fail($sformatf("best-update record %h between summary A and B", dec_data));
+        if (int'(dec_data[61:48]) == summary_ctu) records_ahead++;
         check_update(dec_data);
       end
       default: fail($sformatf("decision beat %h of unknown kind", dec_data));
@@ -930,6 +932,14 @@ module mde_tb;
       end
       reg_state = 0;
       reg_req = 1'b0;
+
+      // the next request is set up while reg_req is low
+      if (rq_head < rq_tail) begin
+        slot = rq_head % MAX_REQUESTS;
+        reg_write = rq_write[slot];
+        reg_addr = rq_addr[slot];
+        reg_wdata = rq_wdata[slot];
+      end
       return;
     end
     case (reg_state)
@@ -1180,7 +1190,13 @@ module mde_tb;
     $display("FIGURE drain_cycles %0d", last_output_cycle - last_candidate_cycle);
   endtask
 
+  // The last CTU starts once the summaries before it have left. The decision
+  // port then stalls from before the costs of its final candidates until long
+  // after its summary must be waiting, so the summary leaves ahead of the
+  // records still waiting (Interface, section 6.3). Only the beat held in the
+  // port may precede it.
   task automatic run_backpressure();
+    int last;
     recon_ready_pct = 50;
     dec_ready_pct = 35;
     stall_start_pct = 4;
@@ -1188,7 +1204,35 @@ module mde_tb;
     st_gap_pct = 5;
     strict_records = 1'b0;
     start_case("backpressure");
+    last = ctu_total - 1;
+    src_ctu_limit = last - 1;
+    for (int q = 0; q < 4; q++) begin
+      st_ctu_limit[q] = last - 1;
+      st_stop[q] = stream_total[q] - 96;
+    end
     set_rst_n(1'b1);
+    while (summary_ctu < last) @(posedge clk);
+    src_ctu_limit = MAX_CTUS;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
+
+    // stall with every stream before its final candidate
+    while (!(st_pos[0] == st_stop[0] && st_pos[1] == st_stop[1] && st_pos[2] == st_stop[2]
+             && st_pos[3] == st_stop[3])) @(posedge clk);
+    dec_stall = MAX_CYCLES;
+    repeat (2) @(posedge clk);
+    for (int q = 0; q < 4; q++) st_stop[q] = MAX_BEATS;
+    while (!(st_pos[0] == stream_total[0] && st_pos[1] == stream_total[1]
+             && st_pos[2] == stream_total[2] && st_pos[3] == stream_total[3])) @(posedge clk);
+    repeat (300) @(posedge clk);
+    records_ahead = 0;
+    dec_stall = 0;
+    while (summary_a_cycle[last] < 0) @(posedge clk);
+    $display("note: %0d best-update records of CTU %0d left after the stall, ahead of its summary",
+             records_ahead, last);
+    if (records_ahead > 1) begin
+      fail($sformatf("%0d best-update records of CTU %0d left ahead of its waiting summary",
+                     records_ahead, last));
+    end
     wait_case_done(30000);
     check_counters();
   endtask
@@ -1354,6 +1398,7 @@ module mde_tb;
     logic [31:0] again;
     logic [15:0] lambda_before;
     int transfers;
+    int weight;
     table_hold_from = 2;
     start_case("reset_reg");
     set_rst_n(1'b1);
@@ -1387,6 +1432,31 @@ module mde_tb;
     repeat (20) @(posedge clk_reg);
     reg_read_word(REG_LAMBDA, again);
     if (again !== value) fail($sformatf("LAMBDA changed from %h to %h after rst_reg_n", value, again));
+
+    // A pulse of two clk_reg edges ends before the host side drops the write,
+    // so the engine side still carries it out. The requester has meanwhile
+    // set up a weight read, and the write must keep its own address.
+    weight = 1 + next_random(CH_SCENE) % 15;
+    junk = next_random(CH_SCENE);
+    junk[7:0] = ~weight_of(shadow_tables, weight);
+    lambda_before = shadow_tables[15:0];
+    reg_enqueue(1'b1, REG_LAMBDA, junk, CHECK_NONE, '0, '0);
+    reg_enqueue(1'b0, REG_WEIGHT + 12'(weight), '0, CHECK_EQUAL,
+                {24'h0, weight_of(shadow_tables, weight)}, '0);
+    while (reg_req !== 1'b1) @(posedge clk);
+    @(posedge clk_reg);
+    #1ns;
+    rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_reg);
+    #5ns;
+    rst_reg_n = 1'b1;
+    reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EITHER, {16'h0, lambda_before}, {16'h0, junk[15:0]});
+    reg_wait_idle();
+    value = rq_result[(rq_tail - 1) % MAX_REQUESTS];
+    shadow_tables[15:0] = value[15:0];
+    $display("note: the write in flight at the short rst_reg_n %0s",
+             value[15:0] == junk[15:0] ? "took effect" : "was dropped");
+    reg_expect(REG_WEIGHT + 12'(weight), {24'h0, weight_of(shadow_tables, weight)});
     table_hold_from = MAX_CTUS;
     wait_case_done(30000);
     check_counters();
@@ -1641,6 +1711,7 @@ module mde_tb;
     recon_total = 0;
     recon_count = 0;
     summary_ctu = 0;
+    records_ahead = 0;
     expect_beat_b = 1'b0;
     recon_hold = 1'b0;
     dec_hold = 1'b0;
