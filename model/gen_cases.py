@@ -104,6 +104,39 @@ def random_tables(rng):
     return lam, weights
 
 
+def stepped_dw(moments, weights, step):
+    """Dw of a window whose denominator Dn is taken as step counts larger."""
+    sx, sy, sxx, syy, sxy = moments
+    e_sum = sxx + syy - 2 * sxy
+    vx = 64 * sxx - sx * sx
+    dn = vx + 64 * syy - sy * sy + model.C2 + step
+    exponent = dn.bit_length() - 1
+    mantissa = (dn >> (exponent - 6)) & 0x3F
+    n_scaled = (64 * e_sum - (sx - sy) ** 2) >> (exponent - 14)
+    penalty = min(511, (n_scaled * model.RECIPROCAL_TABLE[mantissa]) >> 22)
+    weight = weights[min(15, (vx >> 12).bit_length())]
+    return (((e_sum * weight) >> 7) * (256 + penalty)) >> 10
+
+
+def mantissa_edge_window(rng, weights):
+    """Source and reconstruction of one 8x8 window whose Dn lies one or two
+    counts below a step of its mantissa, so that Dn + 2 changes its Dw."""
+    while True:
+        x = 500 + rng.integers(-6, 7, (4096, 8, 8))
+        y = x + rng.integers(-40, 41, (4096, 8, 8))
+        sx = x.sum((1, 2))
+        sy = y.sum((1, 2))
+        sxx = (x * x).sum((1, 2))
+        syy = (y * y).sum((1, 2))
+        sxy = (x * y).sum((1, 2))
+        dn = 64 * (sxx + syy) - sx * sx - sy * sy + model.C2
+        low = dn & 0xFFFF
+        for i in np.nonzero((dn < 1 << 23) & (low >= 0xFFFE))[0]:
+            moments = (int(sx[i]), int(sy[i]), int(sxx[i]), int(syy[i]), int(sxy[i]))
+            if model.window_terms(*moments, weights)["Dw"] != stepped_dw(moments, weights, 2):
+                return x[i], y[i]
+
+
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
@@ -396,6 +429,22 @@ def case_errors():
     # 8: normal end
     plan = builder.add_ctu(normal)
     plain_ctu(builder, plan, 2, [0])
+
+    # 9: the first candidate of each stream has its top left luma window with
+    # Dn just below a mantissa step and is otherwise a copy of the source. Its
+    # own generator keeps CTUs 0 to 8 as they were.
+    edge_rng = np.random.default_rng(9090)
+    luma, cb, cr = noisy_source(edge_rng, 6)
+    patches = [mantissa_edge_window(edge_rng, normal[1]) for _ in range(4)]
+    for q, (x, _) in enumerate(patches):
+        luma[32 * (q >> 1):32 * (q >> 1) + 8, 32 * (q & 1):32 * (q & 1) + 8] = x
+    plan = builder.add_ctu(normal, (luma, cb, cr))
+    for q, (_, y) in enumerate(patches):
+        planes = [p.copy() for p in builder.quadrant_planes(plan, q)]
+        planes[0][:8, :8] = y
+        edge = quad(None, rate=int(edge_rng.integers(0, 3000)), mode=0x9D0 + q)
+        edge.words = model.quadrant_beats(*planes)
+        plan.items[q] = [edge, quad(("noise", 3))]
     return builder
 
 
