@@ -464,7 +464,8 @@ def case_pause():
 
     # CTU 3 starts with nothing older left in the engine. Stream 1 still holds
     # four slots when the first beat of CTU 4 closes CTU 3 by its sequence
-    # bit, because the other streams send their shares last. These items draw
+    # bit, because the other streams send their shares last. Stream 2 also
+    # ends CTU 3 by its sequence bit. These items draw
     # no random numbers when planned, so CTUs 0 to 2 stay as they were.
     plan = builder.ctus[3]
     for q in range(4):
@@ -472,6 +473,7 @@ def case_pause():
                          quad(("offset", 3)), share(("noise", 1)), share(("noise", 2))]
     plan.items[1] = [quad(("noise", 4)), share(("noise", 1)), share(("noise", 2)), quad(("noise", 1))]
     plan.last_flag[1] = False
+    plan.last_flag[2] = False
     plan.last_flag[0] = False
     plan.items[0].append(close())
     plan = builder.add_ctu(source=natural_source(np.random.default_rng(1011)))

@@ -173,6 +173,7 @@ module mde_tb;
   int st_stop      [4];
   int prompt_wait  [4];
   bit beat1_may_wait [4];
+  int held_gap [4];
   longint closed_cycle [4][MAX_CTUS];
   int st_gap_pct;
 
@@ -181,6 +182,9 @@ module mde_tb;
   // Beats 1 to 95 of a candidate offered with every tag and rate bit set,
   // which the engine must ignore (Interface, section 4.1)
   bit tags_set;
+
+  // Throughput bound of the workload run at 16 columns
+  localparam real CANDIDATE_CYCLES_LIMIT = 96.0;
 
   // Reconstruction readout span of each CTU, bounded in the workload run
   localparam int READOUT_LIMIT = 416;
@@ -636,6 +640,10 @@ module mde_tb;
         end
       end
       beat1_may_wait[q] = beat_reopen[q][st_pos[q]] && !admission_known(q, st_pos[q]);
+
+      // A stream may offer nothing behind a first beat that the partition
+      // holds, which leaves the held beat to be admitted on its own.
+      if (beat1_may_wait[q] && held_gap[q] > 0) st_delay[q] = held_gap[q];
     end else begin
       beat1_may_wait[q] = 1'b0;
     end
@@ -1174,6 +1182,8 @@ module mde_tb;
     end
     per_candidate = real'(summary_a_cycle[last] - summary_a_cycle[2]) / real'(candidates);
     $display("FIGURE cycles_per_candidate %0.2f", per_candidate);
+    if (per_candidate > CANDIDATE_CYCLES_LIMIT)
+      fail($sformatf("%0.2f cycles per candidate, over %0.0f", per_candidate, CANDIDATE_CYCLES_LIMIT));
     $display("FIGURE fill_cycles %0d", summary_a_cycle[0] - first_source_cycle);
     $display("FIGURE drain_cycles %0d", last_output_cycle - last_candidate_cycle);
   endtask
@@ -1414,6 +1424,7 @@ module mde_tb;
   task automatic run_pause();
     longint start;
     tags_set = 1'b1;
+    held_gap[2] = 16;
     start_case("pause");
     src_ctu_limit = 3;
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = q == 2 ? 0 : 1;
@@ -1440,7 +1451,8 @@ module mde_tb;
     // The source of CTU 4 comes only after stream 1 has offered the first
     // beat that ends its CTU 3 by a sequence change, so that beat is taken
     // on the open CTU's conditions and waits for the next source, while
-    // beat 1 is offered with its tag bits set
+    // beat 1 is offered with its tag bits set. Stream 2 ends its CTU 3 the
+    // same way but offers nothing for a while behind its waiting beat.
     while (!(st_pos[1] < stream_total[1] && beat_ctu[1][st_pos[1]] >= 4 && cand_valid[1])) @(posedge clk);
     repeat (200) @(posedge clk);
     src_ctu_limit = MAX_CTUS;
@@ -1561,6 +1573,7 @@ module mde_tb;
     for (int q = 0; q < 4; q++) begin
       cand_data[q] = '0;
       st_delay[q] = 0;
+      held_gap[q] = 0;
       st_ctu_limit[q] = MAX_CTUS;
       st_stop[q] = MAX_BEATS;
       st_pos[q] = 0;
