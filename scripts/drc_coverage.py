@@ -16,13 +16,14 @@ WINDOW_UM = 10.0
 SMALL_UM = 2.0
 
 
-def window_place(path):
-    """Die grid and the grid square that one window's GDS was cut from.
+def window_counts(path):
+    """Die grid and the small shapes of one window's GDS in each grid square.
 
     A window's GDS holds every shape that touches the window and a small
     margin around it, each shape whole, and the nearest tap. The square
-    that holds the most small shapes (vias, cell internals, pins) is the
-    window itself, since its neighbours contribute only the margin.
+    that holds the most small shapes (vias, cell internals, pins) is
+    normally the window itself, since its neighbours contribute only the
+    margin.
     """
     layout = klayout.db.Layout()
     layout.read(path)
@@ -42,9 +43,7 @@ def window_place(path):
             column = min(columns - 1, max(0, int((centre.x - die.left) / width)))
             row = min(rows - 1, max(0, int((centre.y - die.bottom) / height)))
             counts[column, row] += 1
-    if not counts:
-        return (columns, rows), None
-    return (columns, rows), counts.most_common(1)[0][0]
+    return (columns, rows), counts
 
 
 def folder_places(folder):
@@ -58,15 +57,26 @@ def folder_places(folder):
         return (columns, rows), count, places, None
     if not files:
         return None, 0, set(), f"no window GDS and no {saved}"
-    grid, places = None, set()
+    grid, windows = None, []
     for path in files:
-        die_grid, place = window_place(path)
+        die_grid, counts = window_counts(path)
         if grid not in (None, die_grid):
             return None, 0, set(), f"{path} is of another die"
         grid = die_grid
-        if place is None:
+        if not counts:
             return None, 0, set(), f"cannot place {path}"
-        places.add(place)
+        windows.append(counts)
+
+    # The windows of one draw are distinct squares. Each takes its fullest
+    # square, the clearest first, and a window whose square is already taken
+    # (a window of sparse shapes beside a dense one) takes its next.
+    order = sorted(range(len(windows)), key=lambda index: -windows[index].most_common(1)[0][1])
+    places = set()
+    for index in order:
+        for square, _ in windows[index].most_common():
+            if square not in places:
+                places.add(square)
+                break
     return grid, len(files), places, None
 
 
