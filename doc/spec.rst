@@ -1194,16 +1194,22 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 +==============+============================================================+
 | workload     | 10 CTUs, each stream carrying six quadrant candidates and  |
 |              | two unsplit shares per CTU, source always valid, outputs   |
-|              | always ready, with the throughput figures printed          |
+|              | always ready, with the throughput figures printed, failing |
+|              | when ``cycles_per_candidate`` exceeds 96                   |
 +--------------+------------------------------------------------------------+
 | backpressure | random ``recon_ready`` and ``dec_ready`` with long stalls, |
-|              | gaps on the inputs                                         |
+|              | gaps on the inputs, then a decision port stall from before |
+|              | the last costs of the final CTU until its summary waits,   |
+|              | after which only the record held in the port may leave     |
+|              | ahead of that summary                                      |
 +--------------+------------------------------------------------------------+
 | offsets      | streams 40 cycles apart, then one cycle apart in both      |
-|              | orders, unsplit shares far apart                           |
+|              | orders, unsplit shares far apart, then a CTU that starts   |
+|              | with every slot free, in which a kept third share replaces |
+|              | the first from a lower slot                                |
 +--------------+------------------------------------------------------------+
-| early        | candidates offered before their source, after reset and    |
-|              | in mid-run                                                 |
+| early        | candidates offered before their source, after reset and in |
+|              | mid-run                                                    |
 +--------------+------------------------------------------------------------+
 | tables       | register map, commits while earlier CTUs are scored,       |
 |              | shadow writes that are never committed                     |
@@ -1213,24 +1219,33 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 |              | cycle after the reset                                      |
 +--------------+------------------------------------------------------------+
 | reset_reg    | ``rst_reg_n`` alone with a write in flight, and a read in  |
-|              | the first cycle after it                                   |
+|              | the first cycle after it, then a pulse of two ``clk_reg``  |
+|              | edges with a write in flight while the next request's      |
+|              | address is already on the port                             |
 +--------------+------------------------------------------------------------+
 | errors       | missing ``last`` flag, extra share, close tokens, empty    |
-|              | quadrants and CTUs, no winner, saturated cost, ties        |
+|              | quadrants and CTUs, no winner, saturated cost, ties, a     |
+|              | window whose Dn lies two counts below a step of its        |
+|              | mantissa, then 119 empty CTUs, so that the CTU count of    |
+|              | every stream passes 127                                    |
 +--------------+------------------------------------------------------------+
 | pause        | streams that stop after a CTU's last candidate or a close  |
-|              | token until its result has left, and a CTU ended by a      |
-|              | sequence change while its stream holds four slots; the     |
-|              | source of the next CTU follows that first beat, which then |
-|              | waits in the candidate port, and beats 1 to 95 of every    |
-|              | candidate carry all tag and rate bits set                  |
+|              | token until its result has left. Streams 1, 2 and 3 then   |
+|              | close CTU 3 by a sequence change while stream 1 holds four |
+|              | slots, the source of the next CTU follows those first      |
+|              | beats, and they wait in the candidate port while streams 2 |
+|              | and 3 offer nothing behind them. Stream 1 closes CTU 4 by  |
+|              | a sequence change with the next source long in place.      |
+|              | Beats 1 to 95 of every candidate carry all tag and rate    |
+|              | bits set                                                   |
 +--------------+------------------------------------------------------------+
 | mix_a, mix_b | random CTUs, tables, errors and timing, with a seed        |
 +--------------+------------------------------------------------------------+
-| ahead        | λ and a weight changed every CTU at full rate, one stream's|
-|              | shares far ahead of the others, and a stream stopped while |
-|              | the others run two CTUs ahead with the reconstruction port |
-|              | stalled                                                    |
+| ahead        | λ and a weight changed every CTU at full rate, with stream |
+|              | 3 held 90 cycles behind the others in CTUs 1 to 5, the     |
+|              | shares of streams 1 and 3 far ahead of the others, and a   |
+|              | stream stopped while the others run two CTUs ahead with    |
+|              | the reconstruction port stalled                            |
 +--------------+------------------------------------------------------------+
 
 The workload run prints the figures below in ``FIGURE`` lines, in cycles
@@ -1263,155 +1278,374 @@ gated clock is a net inside the partition that no port shows, and the
 sign-off command's rules for benches do not let its bench reach inside
 the design. The project's own clock-gate run (11.5) compiles a watch into
 the same bench, on the RTL only, that reaches the three gated clocks of
-every window pipe. Once a partition has taken no candidate beat for 64
-cycles, more than the 20-cycle cost bound, none of its three gated
-clocks may pulse until the next beat, reset or shift. It runs the
-pause, errors and mix_a runs, which check 13,559, 36,937 and 29,095 idle
-partition cycles. On copies of the RTL with a gate held on (mutants 101
-and 104 below, and seed-draw mutants 12 of partition seed 1 and 11 and
-103 of partition seed 2) the pause run fails at cycle 150, 65 cycles after
-the last beat. Sign-off's mutant run does not include this watch, so
-those mutants still count as survivors there.
+every window pipe. Once a partition has taken no candidate beat, and
+started none into its window pipe, for 64 cycles, more than the 20-cycle
+cost bound, none of its three gated clocks may pulse until the next beat,
+reset or shift. It runs the pause, errors and mix_a runs, which check
+14,209, 205,850 and 29,080 idle partition cycles (run r047). Sign-off's
+mutant run does not include this watch, so the mutants that only it
+catches still count as survivors there.
 
-Mutants that survive the bench are listed below with the reason no
-legal traffic can catch them. Each was examined by replaying it against
-the bench (partition draw of sign-off 1.6d). None has a proof yet: the
-proofs tried, listed after the table, ended undecided, and an undecided
-proof answers nothing.
+Sign-off draws 30 mutants of every kind and 20 of control logic at each
+level. Besides the default draw, the draws of seeds 1 to 4 were run at
+both levels (runs r045 and r047). Every mutant that survived the bench of
+release 1.0 in one of these ten draws has one of the answers below.
 
-+-------------------------------+---------------------------------------------------+
-| mutant                        | reason                                            |
-+===============================+===================================================+
-| clock-gate enables of the     | caught by the clock-gate run above, which the     |
-| operand registers, the window | sign-off bench cannot include. No output changes: |
-| accumulators and the          | the weights, block sums and pair sums load on     |
-| distortion unit held on       | their own enables, and the operand registers,     |
-| (stuck at 1, a test enable at | products, beat and closing flags, window sums and |
-| 1, or the reset term at 1)    | the seven distortion stages load on every gated   |
-|                               | edge but are read only in a cycle whose valid     |
-|                               | bit, on the ungated clock, passed the gate        |
-+-------------------------------+---------------------------------------------------+
-| table clock gate of source    | the table loads half a cycle early, in the cycle  |
-| bank 0 on the inverted clock  | of its table beat. Table beats go only into the   |
-|                               | idle bank, and a bank's table is read only while  |
-|                               | the bank is loaded, so no candidate takes the     |
-|                               | early value                                       |
-+-------------------------------+---------------------------------------------------+
-| sequencer admission of a held | a first beat waits in the port register only when |
-| first beat with the same      | it changes the sequence bit: ready is offered on  |
-| sequence bit, and the close   | conditions that weaken only through the stream's  |
-| step of a held close token    | own actions, given that data is held while valid  |
-|                               | is high and ready low (Johor-MDE Interface,       |
-|                               | section 1) and that each verdict answers a closed |
-|                               | CTU or an unresolved share (4.3)                  |
-+-------------------------------+---------------------------------------------------+
-| sequencer bank step of a      | this one is reached: after a candidate with the   |
-| same-sequence beat that is    | ``last`` flag, a first beat offered while ready   |
-| not taken                     | is low moves the candidate bank to the new open   |
-|                               | bank early. The bank is read then only by the     |
-|                               | source outputs while no candidate beat is in the  |
-|                               | port register, and the next first beat sets it    |
-|                               | again; no output was seen to change               |
-+-------------------------------+---------------------------------------------------+
-| the guard that holds a CLOSE  | a cost arrives only while a candidate entry heads |
-| behind an arriving cost       | the queue, whose CLOSE left 96 cycles earlier     |
-+-------------------------------+---------------------------------------------------+
+* Killed: the run named in the table fails on it, with the message
+  quoted, and passes on the frozen RTL.
+* Clock-gate run: it holds a window pipe gate open, and the clock-gate
+  run fails at cycle 150 of the pause run (``window pipe clock ran 65
+  cycles after its last candidate beat``) on a copy of the RTL with the
+  mutation applied.
+* Proved: a decided proof shows that the mutated RTL behaves as the
+  frozen RTL, with the command and its result in the table.
+* Listed: no legal traffic was found that shows it. The reason is given
+  with its probe, a temporary counter on the mutated condition's
+  differing case in a copy of the RTL, run over all twelve runs, and
+  with the proof tried. A proof under assumptions E1 to E8 (below) is
+  decided only for the module named and under those assumptions, so it
+  supports the reason and is not counted as a proof of the mutant. A
+  reason marked "argument" rests on reasoning over the RTL and the
+  Johor-MDE Interface alone.
 
-The proofs tried are listed below. Each ran on the partition's RTL read
-by Yosys, flattened, with every clock gate turned into the load enable
-of the registers behind it (the gate's latch is open while the clock is
-low, so a register behind it loads at a rising edge exactly when the
-enable stands high before that edge) and ``scan_en`` held at 0.
+Sign-off builds mutants from the RTL without its assertions, so only the
+bench's own checks catch them. The answers are listed below by draw.
 
-+-------------------------------+---------------------------------------------------+
-| proof                         | result                                            |
-+===============================+===================================================+
-| the three gate enables held   | undecided: a miter of the window pipe from a      |
-| on, each against the RTL at   | start of zeros, ABC's signal correspondence and   |
-| the window pipe's outputs     | dprove, stopped after 1620 s each; on the         |
-|                               | distortion enable, induction over 12 frames after |
-|                               | signal correspondence ended undecided, and over   |
-|                               | 30 frames did not finish in 1500 s                |
-+-------------------------------+---------------------------------------------------+
-| a waiting first beat always   | undecided: PDR on the partition from any start    |
-| changes the sequence bit      | and a reset, under the two interface rules above, |
-|                               | with the SRAM outputs and the window pipe's       |
-|                               | outputs left free, stopped after 3000 s           |
-+-------------------------------+---------------------------------------------------+
-| no cost arrives while a close | undecided: PDR on the partition under the same    |
-| entry heads the queue unsent  | rules, with D left free, stopped after 3000 s     |
-+-------------------------------+---------------------------------------------------+
++----------------+------------------------------+--------------------------------------------------------+
+| draw, mutant   | mutation                     | answer                                                 |
++================+==============================+========================================================+
+| partition      | clock of the table gate of   | Listed. The table loads half a cycle early, in the     |
+| default, 14    | source bank 0 inverted       | cycle of its table beat. No table beat into bank 0     |
+|                | (mde_clock_gate.sv, line 12) | fell in a cycle that loads that table into the pipe (0 |
+|                |                              | of 164 beats). Proof under E1 to E6 on the source      |
+|                |                              | banks and sequencer, k-induction at depth 6: passes in |
+|                |                              | 0.6 s; the half-cycle clocking is not modelled         |
+|                |                              | (argument).                                            |
++----------------+------------------------------+--------------------------------------------------------+
+| partition      | admit_same stuck at 1 in     | Listed. It needs a first beat with the same sequence   |
+| default, 90    | step_change                  | bit held in the port, which only a close token         |
+|                | (mde_candidate_sequencer.sv, | withdrawn and replaced by a candidate could give, and  |
+|                | line 143)                    | the interface (sections 1 and 4.4) forbids that.       |
+|                |                              | Probe: 0. Sequencer miter under E1 to E6, k-induction  |
+|                |                              | at depth 6: passes in 2.2 s.                           |
++----------------+------------------------------+--------------------------------------------------------+
+| partition      | bit 4 of step_next stuck at  | Listed. A close token is never held in the port.       |
+| default, 96    | 0 in the close step          | Probe: 0. Invariant "never a held close" under E2 to   |
+|                | (mde_candidate_sequencer.sv, | E6: passes in 0.5 s; miter under E1 to E6: passes in   |
+|                | line 217)                    | 2.1 s.                                                 |
++----------------+------------------------------+--------------------------------------------------------+
+| partition      | 'first_go && !first_close'   | Listed. Reached 117,542 cycles; the candidate bank     |
+| default, 97    | stuck at 1 in step_same      | then moves early, but only at a first position with no |
+|                | (mde_candidate_sequencer.sv, | beat in the port, and it differs there 0 times. Miter  |
+|                | line 188)                    | with free inputs: every output equal except            |
+|                |                              | source_bank, which is equal whenever a beat enters the |
+|                |                              | pipe (1.5 s); under E1 to E6 equal at every event (2.1 |
+|                |                              | s). That the source and table outputs load only with a |
+|                |                              | beat or an event is argument.                          |
++----------------+------------------------------+--------------------------------------------------------+
+| partition      | window accumulator and       | Clock-gate run.                                        |
+| default, 101   | distortion gate enables held |                                                        |
+| and 104        | on                           |                                                        |
+|                | (mde_window_accumulator.sv,  |                                                        |
+|                | line 371;                    |                                                        |
+|                | mde_window_pipe.sv, line     |                                                        |
+|                | 168)                         |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition      | distortion_valid stuck at 0  | Listed. The mutated case is exactly the state that the |
+| default, 105   | in send_close                | RTL's own assertion at mde_best_compare.sv, line 252,  |
+|                | (mde_best_compare.sv, line   | rejects, so traffic that reached it would fail the     |
+|                | 98)                          | frozen RTL too. Probe: 0. Best-compare miter assuming  |
+|                |                              | the assertions at lines 252 and 254, k-induction at    |
+|                |                              | depth 6: passes in 430 s.                              |
++----------------+------------------------------+--------------------------------------------------------+
+| top default, 2 | '~first_admit' stuck at 1 in | Killed by pause: "stream 1 beat 1634 (CTU 5) of a      |
+|                | step_change of partition 1   | candidate not accepted at full rate". Partition seed   |
+|                | (mde_candidate_sequencer.sv, | 2, mutant 6 stays killed by the same run ("beat 1537   |
+|                | line 146)                    | of CTU 4 accepted before quadrant 1 of its source").   |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 1, 4 | share queue CTU bit inverted | Killed by offsets: "reconstruction CTU 4 quadrant 0    |
+|                | on a shift                   | beat 0: expected 96a78a96... got 95e75a9a...".         |
+|                | (mde_slot_manager.sv, line   |                                                        |
+|                | 127)                         |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 1,   | test enable of the operand   | Clock-gate run.                                        |
+| 12             | gate inverted                |                                                        |
+|                | (mde_clock_gate.sv, line 12) |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 1,   | stage6_low[5] stuck at 0     | Proved. Bits [7:0] of stage6_low are added under zero  |
+| 17             | (mde_distortion_unit.sv,     | bits of the other terms and shifted out. Yosys         |
+|                | line 193)                    | equiv_make, equiv_simple -seq 2, equiv_induct -seq 2   |
+|                |                              | and equiv_status -assert on mde_distortion_unit: 947   |
+|                |                              | of 947 equivalence cells proven in 0.8 s. With bit 10  |
+|                |                              | stuck instead, 27 stay unproven.                       |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 1,   | read queue entry 12, bit 3   | Listed. The top reads each output slot as beats 0 to   |
+| 21             | stuck at 1                   | 95 in order, so entry 12 only holds beats 12, 28, 44,  |
+|                | (mde_slot_manager.sv, line   | 60, 76 and 92, whose bit 3 is set. Probe: 1,807        |
+|                | 247)                         | writes, none with bit 3 low. Yosys equiv_simple and    |
+|                |                              | equiv_induct -seq 2 on the partition: undecided at 900 |
+|                |                              | s. At the partition's ports the differing case is      |
+|                |                              | legal, so the reason rests on the top's reads          |
+|                |                              | (argument).                                            |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 1,   | backlog of the port register | Listed. The top holds each CTU verdict until the       |
+| 97             | 1, not 2, in room_next       | partition's previous output has been read out, so at   |
+|                | (mde_candidate_sequencer.sv, | most one output waits. Probe: output count never above |
+|                | line 80)                     | 1, condition reached 0 times. Miter with the output    |
+|                |                              | count at most 1: passes in 2.2 s; with at most 4 it    |
+|                |                              | fails.                                                 |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 2,   | front and distortion gate    | Clock-gate run.                                        |
+| 11, 25, 103    | enables held on, and pair    |                                                        |
+| and 109        | start stuck at 1 in          |                                                        |
+|                | window_active, which holds   |                                                        |
+|                | the front gate on            |                                                        |
+|                | (mde_clock_gate.sv, line 12; |                                                        |
+|                | mde_window_pipe.sv, lines 32 |                                                        |
+|                | and 168;                     |                                                        |
+|                | mde_window_accumulator.sv,   |                                                        |
+|                | line 292)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 2,   | message queue entry 3        | Listed. Entry 3 matters only with four events waiting. |
+| 12             | written in every cycle       | While a candidate waits at the head for its cost, its  |
+|                | (mde_message_queue.sv, line  | stream can add at most two more, since a third needs a |
+|                | 37)                          | freed source bank whose BANK_FREE message waits behind |
+|                |                              | it. Probe: 1,733 pushes, none into entry 3, depth      |
+|                |                              | never 4. Yosys equiv_induct -seq 2: undecided at 900   |
+|                |                              | s. Rests on the top's refill order (argument).         |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 2,   | open CTU count bit 1 stuck   | Killed by pause: "reconstruction CTU 4 quadrant 3 beat |
+| 91             | at 0 in the idle step        | 0: expected 5495...59 got 0000...".                    |
+|                | (mde_candidate_sequencer.sv, |                                                        |
+|                | line 187)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 2,   | pair_first loads when the    | Listed. The mutant takes the decode of the beat before |
+| 94             | pair does not start          | the closing beat, which is always in the same block    |
+|                | (mde_window_accumulator.sv,  | row. Probe: 18,160 first windows, value never          |
+|                | line 305)                    | different. Yosys equiv_induct -seq 2: undecided at 900 |
+|                |                              | s; ABC bmc3: no difference in 16 frames (600 s), short |
+|                |                              | of the 20 cycles to the first pair.                    |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 3, 3 | write enable of the 128-bit  | Listed. A read of bank 0 also writes the fill data     |
+|                | SRAM of reconstruction bank  | into the word read. The SRAM reads before it writes,   |
+|                | 0 stuck at 1                 | and the emitter reads each beat of an output slot      |
+|                | (mde_sram_bank.sv, line 23)  | once, while a slot is filled in full before it can be  |
+|                |                              | an output again. Probe: 13,690 reads, none of a word   |
+|                |                              | again without a write between. PDR on the slot manager |
+|                |                              | with the emitter's read order assumed: undecided at    |
+|                |                              | 900 s (frame 97). Argument.                            |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 3, 7 | reset term of the distortion | Clock-gate run.                                        |
+|                | gate enable inverted         |                                                        |
+|                | (mde_window_pipe.sv, line    |                                                        |
+|                | 168)                         |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 3,   | chip enable of source bank 1 | Listed. The bank also reads in idle cycles, but a      |
+| 30             | stuck at 1                   | source beat is used only in the cycle after the        |
+|                | (mde_source_banks.sv, line   | sequencer read that bank, and a bank is never read and |
+|                | 98)                          | written in one cycle. Probe: 131,284 beats used, none  |
+|                |                              | without that read. PDR on "a used beat was read one    |
+|                |                              | cycle earlier": passes in under 1 s, and its negation  |
+|                |                              | fails. The step from this to equivalence is argument.  |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 4, 6 | reset term of the operand    | Listed. The operand registers are read only in the     |
+|                | gate enable removed          | cycle after a beat loaded them, in both designs, so a  |
+|                | (mde_window_pipe.sv, line    | reset that leaves them loaded changes nothing. Probe:  |
+|                | 31)                          | 131,280 operand reads, none before the first load      |
+|                |                              | after a reset. Window pipe miter, ABC pdr with resets  |
+|                |                              | in mid-run: undecided at 900 s (frame 29).             |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 4, 9 | bit 1 of the denominator sum | Killed by errors: "unexpected best-update record       |
+|                | stuck at 1                   | 400949d100006ce9 (CTU 9 stream 1 mode 9d1 cost         |
+|                | (mde_distortion_unit.sv,     | 27881)".                                               |
+|                | line 91)                     |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 4,   | operand gate enable stuck at | Clock-gate run.                                        |
+| 13             | 1 (mde_clock_gate.sv, line   |                                                        |
+|                | 12)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| partition 4,   | '!distortion_valid &&        | Listed. It differs only if a cost arrives, or the      |
+| 107            | head_valid' stuck at 1 in    | queue is empty, between a close entry's CLOSE and its  |
+|                | send_free                    | BANK_FREE. Probe: 0 of 304 BANK_FREE steps. Queue and  |
+|                | (mde_best_compare.sv, line   | compare miter under the assumptions E1 to E8: PDR      |
+|                | 99)                          | passes in 706 s.                                       |
++----------------+------------------------------+--------------------------------------------------------+
+| top 1, 3       | west read of a source buffer | Listed. The bank reads in idle cycles, and its output  |
+|                | stuck at 1                   | is taken into the spine register only the cycle after  |
+|                | (mde_spine_feeder.sv, line   | a real read. Probe: 111,515 idle reads, port trace     |
+|                | 76)                          | equal to the frozen RTL in all twelve runs. ABC &scorr |
+|                |                              | and pdr on the ingest and both feeders, spine data     |
+|                |                              | compared while valid: proved in 0.9 s; compared in     |
+|                |                              | every cycle bmc finds a difference at frame 2. That    |
+|                |                              | the partitions read spine data only while valid is     |
+|                |                              | argument.                                              |
++----------------+------------------------------+--------------------------------------------------------+
+| top 1, 16      | a stream's CTU count bit 7   | Killed by errors: "best-update record 400045a400e27172 |
+|                | cleared on a wrap            | after the summary of its CTU".                         |
+|                | (mde_combiner.sv, line 123)  |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 1, 18      | second beat inverted in the  | Killed by ahead: "best-update record 400285e4000c0a99  |
+|                | discard term                 | arrived, but 40028c190021d55d before it is missing".   |
+|                | (mde_decision_emitter.sv,    |                                                        |
+|                | line 195)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 1, 21      | write enable of the 128-bit  | Listed. A read also writes the fill data into the word |
+|                | SRAM of reconstruction bank  | read, the SRAM returns the old word, and each output   |
+|                | 1 of partition 1 stuck at 1  | word is read once and refilled before it is read       |
+|                | (mde_sram_bank.sv, line 23)  | again. Probe: 3,418 reads of that bank, no word read   |
+|                |                              | twice without a write between. No proof tried          |
+|                |                              | (argument).                                            |
++----------------+------------------------------+--------------------------------------------------------+
+| top 1, 91      | last outer flag of the west  | Listed. With verdicts from both west partitions in one |
+|                | arbiter stuck at 1           | cycle, partition 1 always goes first, which moves each |
+|                | (mde_ctrl_arbiter.sv, line   | verdict by one cycle. The interface bounds no such     |
+|                | 159)                         | timing. Probe: reached 138 times; ports differ only in |
+|                |                              | ahead, where a ready or valid moves by one cycle in 18 |
+|                |                              | cycles, and every run passes. Not equivalent: bmc3     |
+|                |                              | finds a difference at frame 2.                         |
++----------------+------------------------------+--------------------------------------------------------+
+| top 2, 12      | combiner queue index bit     | Killed by ahead: "no transfer for 6686 cycles".        |
+|                | stuck at 0 (mde_combiner.sv, |                                                        |
+|                | line 305)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 2, 29      | east arbiter queue push      | Listed. The write changes only the free entry unless   |
+|                | stuck at 1                   | the queue holds eight verdicts, and a partition's five |
+|                | (mde_ctrl_arbiter.sv, line   | slots allow at most six (argument). Probe: inner queue |
+|                | 82)                          | depth at most 2, never 8. ABC pdr with the depth below |
+|                |                              | 8 assumed: every arbiter output equal, proved in 15.2  |
+|                |                              | s; without it a difference at frame 15.                |
++----------------+------------------------------+--------------------------------------------------------+
+| top 2, 30      | share CTU compare inverted   | Killed by offsets: "stream 1 first beat 2304 of CTU 4  |
+|                | in partition 1               | held for no reason of the interface".                  |
+|                | (mde_slot_manager.sv, line   |                                                        |
+|                | 281)                         |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 2, 90      | summary age test stuck at 1  | Listed. With dec_ready high a summary never finds a    |
+|                | (mde_decision_emitter.sv,    | record of its own CTU waiting, and with dec_ready      |
+|                | line 158)                    | stalled the interface (6.3) lets the summary go first  |
+|                |                              | and drop the record. Probe: 0 cycles in the ten runs   |
+|                |                              | with dec_ready high, 16 in each of mix_a and mix_b,    |
+|                |                              | port trace equal in all twelve runs. Not equivalent at |
+|                |                              | module level (bmc, frame 2).                           |
++----------------+------------------------------+--------------------------------------------------------+
+| top 2, 95      | message queue write select   | Listed. As partition 2, 12: entry 3 is never written,  |
+|                | inverted in partition 1      | and the select differs only there. Probe: depth never  |
+|                | (mde_message_queue.sv, line  | 4. No separate proof.                                  |
+|                | 37)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 2, 97      | reset of the second stage of | Listed. A write in flight can act once more, at the    |
+|                | the request synchronizer     | fifth clk edge after the rst_reg_n pin instead of the  |
+|                | held off (mde_sync.sv, line  | fourth. Repeating a write changes nothing except a     |
+|                | 15)                          | STATUS clear of a flag raised within those edges, and  |
+|                |                              | the interface gives rst_reg_n no latency. Probe: one   |
+|                |                              | cycle in reset_reg. Not equivalent (bmc, frame 3).     |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 5       | write enable of the 128-bit  | Listed. As partition 3, 3, in partition 1. Probe:      |
+|                | SRAM of reconstruction bank  | 3,418 reads, none of a word again without a write      |
+|                | 0 of partition 1 stuck at 1  | between. Argument.                                     |
+|                | (mde_sram_bank.sv, line 23)  |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 6       | reset term of the operand    | Clock-gate run.                                        |
+|                | gate enable inverted in      |                                                        |
+|                | partition 2                  |                                                        |
+|                | (mde_window_pipe.sv, line    |                                                        |
+|                | 31)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 11      | bit 0 of head_age stuck at 0 | Killed by backpressure: "4 best-update records of CTU  |
+|                | (mde_decision_emitter.sv,    | 4 left ahead of its waiting summary".                  |
+|                | line 162)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 16      | register host address loaded | Killed by reset_reg: "read 011: expected 0000007c got  |
+|                | in every cycle               | 00000083".                                             |
+|                | (mde_register_host.sv, line  |                                                        |
+|                | 90)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 98      | '~first_admit' stuck at 0 in | Killed by pause: "stream 2 beat 1635 (CTU 4) of a      |
+|                | step_idle of partition 2     | candidate not accepted at full rate".                  |
+|                | (mde_candidate_sequencer.sv, |                                                        |
+|                | line 146)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 107     | 'role[slot] == FREE'         | Killed by workload: "98.12 cycles per candidate, over  |
+|                | inverted in alloc_slot of    | 96". Partition 3 never allocates slot 3 and works on   |
+|                | partition 3                  | with four slots.                                       |
+|                | (mde_slot_manager.sv, line   |                                                        |
+|                | 62)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 3, 109     | active stuck at 1 in the     | Proved. The invariant !(inner_done && outer_done &&    |
+|                | east feeder's finish         | !active) is 1-inductive on the source ingest and the   |
+|                | (mde_spine_feeder.sv, line   | east feeder with every other input free (Yosys sat     |
+|                | 70)                          | -tempinduct, 0.2 s), and the mutated term differs only |
+|                |                              | where it fails. Every reset clears the done bits, and  |
+|                |                              | the registers that read the term give reset priority.  |
+|                |                              | The false property !(inner_done && outer_done) fails   |
+|                |                              | induction up to 20 steps.                              |
++----------------+------------------------------+--------------------------------------------------------+
+| top 4, 0       | 'hold ? held_close : close'  | Listed. It differs only while a close token waits in   |
+|                | inverted in step_idle of     | the port register, which never happens (as partition   |
+|                | partition 3                  | default, 96). Probe: 0 of 3,571 hold cycles. Sequencer |
+|                | (mde_candidate_sequencer.sv, | miter under E1 to E8: PDR passes in 8 s; a cover run   |
+|                | line 149)                    | reaches a held first beat.                             |
++----------------+------------------------------+--------------------------------------------------------+
+| top 4, 13      | message queue entry bit      | Listed. Entry 3 is written only with four events       |
+|                | inverted in partition 2      | queued, which never happens (as partition 2, 12).      |
+|                | (mde_message_queue.sv, line  | Probe: depth never 4. Invariant "never four events"    |
+|                | 35)                          | under E1 to E8: PDR passes in 295 s; queue and compare |
+|                |                              | miter: passes in 722 s.                                |
++----------------+------------------------------+--------------------------------------------------------+
+| top 4, 98      | reset condition of           | Listed. A pair start sets window_select before any     |
+|                | window_select stuck in       | window is issued. Probe: 91,607 windows, none before a |
+|                | partition 0                  | pair start after a reset. Window pipe miter, ABC pdr:  |
+|                | (mde_window_accumulator.sv,  | undecided at 900 s (frame 26).                         |
+|                | line 283)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| top 4, 106     | CTU verdict hold of the west | Listed. It changes only when a verdict frees a slot,   |
+|                | arbiter inverted             | which moves recon_valid by a few cycles in errors and  |
+|                | (mde_ctrl_arbiter.sv, line   | reset_main, with no data, record or order change. The  |
+|                | 132)                         | interface bounds no such timing (argument). Probe:     |
+|                |                              | reached in 3,922 cycles. No proof beyond sign-off's.   |
++----------------+------------------------------+--------------------------------------------------------+
+| top 4, 107     | lane 2 valid stuck at 1 in   | Listed. It is reached only by an rst_n that is low at  |
+|                | the share decode of the      | exactly one clk edge, which leaves partition 2's       |
+|                | combiner (mde_combiner.sv,   | message register holding a share with valid low for    |
+|                | line 57)                     | one cycle after the combiner has left reset. Probe: 12 |
+|                |                              | times, all during the power-on reset. No run uses a    |
+|                |                              | one-cycle rst_n, and whether an output then changes    |
+|                |                              | was not determined. No proof.                          |
++----------------+------------------------------+--------------------------------------------------------+
 
-Two further draws of the mutants group at each level (seeds 1 and 2,
-run r045) and the top's default draw of the release run r046 left the
-survivors below besides the clock-gate class above.
-None has a test or a proof yet, so each stays listed. Where a first
-examination found how the mutant might be reached, it is noted.
+The proofs ran on the RTL read by Yosys, with every clock gate turned
+into the load enable of the registers behind it and ``scan_en`` held at
+0, from a start of zeros after a reset. The assumptions that some of
+them use are listed below.
 
-+----------------+---------------------------------------------------+-----------------------------+
-| draw, mutant   | mutation                                          | note                        |
-+================+===================================================+=============================+
-| partition 1, 4 | share queue: a CTU bit inverted on a shift        | needs a second unsplit      |
-|                | (mde_slot_manager.sv, line 127)                   | share queued before the     |
-|                |                                                   | first one's verdict         |
-+----------------+---------------------------------------------------+-----------------------------+
-| partition 1,   | a distortion stage bit stuck at 0                 | not examined                |
-| 17             | (mde_distortion_unit.sv, line 193)                |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| partition 1,   | a reconstruction read flag stuck at 1             | not examined                |
-| 21             | (mde_slot_manager.sv, line 247)                   |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| partition 1,   | backlog of the port register set to 1, not 2      | needs the reconstruction    |
-| 97             | (mde_candidate_sequencer.sv, line 80)             | port stalled across four    |
-|                |                                                   | decided CTUs                |
-+----------------+---------------------------------------------------+-----------------------------+
-| partition 2,   | message queue write select stuck at 1             | not examined                |
-| 12             | (mde_message_queue.sv, line 37)                   |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| partition 2,   | open CTU count bit stuck at 0 in the idle step    | needs a waiting first beat  |
-| 91             | (mde_candidate_sequencer.sv, line 187)            | released while its stream   |
-|                |                                                   | offers nothing              |
-+----------------+---------------------------------------------------+-----------------------------+
-| partition 2,   | pair start inverted or stuck at 1                 | not examined                |
-| 94, 109        | (mde_window_accumulator.sv, lines 292 and 305)    |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 1, 3       | a source buffer read stuck at 1                   | not examined                |
-|                | (mde_spine_feeder.sv, line 76)                    |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 1, 16      | a stream's CTU count bit 7 cleared on a wrap      | needs more than 128 CTUs    |
-|                | (mde_combiner.sv, line 123)                       |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 1, 18      | second beat inverted in the discard term          | not examined                |
-|                | (mde_decision_emitter.sv, line 195)               |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 1, 21      | write enable of one reconstruction SRAM of        | not examined                |
-|                | partition 1 stuck at 1 (mde_sram_bank.sv, line 23)|                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 1, 91      | last outer flag of the west arbiter stuck at 1    | not examined                |
-|                | (mde_ctrl_arbiter.sv, line 159)                   |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 2, 12      | a combiner queue index bit stuck at 0             | not examined                |
-|                | (mde_combiner.sv, line 305)                       |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 2, 29      | east arbiter queue push stuck at 1                | not examined                |
-|                | (mde_ctrl_arbiter.sv, line 82)                    |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 2, 30      | share CTU compare inverted in partition 1         | as partition 1, 4           |
-|                | (mde_slot_manager.sv, line 281)                   |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 2, 90      | summary age test stuck at 1                       | not examined                |
-|                | (mde_decision_emitter.sv, line 158)               |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 2, 95      | message queue write select inverted in partition  | not examined                |
-|                | 1 (mde_message_queue.sv, line 37)                 |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top 2, 97      | reset of the request synchronizer held off        | not examined                |
-|                | (mde_sync.sv, line 15)                            |                             |
-+----------------+---------------------------------------------------+-----------------------------+
-| top default, 2 | ``~first_admit`` stuck at 1 in the close step of  | caught in r043b with the    |
-|                | partition 1 (mde_candidate_sequencer.sv, line 146)| earlier pause run, survives |
-|                |                                                   | the pause run of d1ecb07    |
-+----------------+---------------------------------------------------+-----------------------------+
++------+--------------------------------------------------------------------+
+| name | assumption                                                         |
++======+====================================================================+
+| E1   | a candidate beat offered and not taken stays offered and unchanged |
+|      | (Johor-MDE Interface, section 1)                                   |
++------+--------------------------------------------------------------------+
+| E2   | a slot is taken only by the fill of an admitted candidate          |
++------+--------------------------------------------------------------------+
+| E3   | a loaded source bank empties only on its own release               |
++------+--------------------------------------------------------------------+
+| E4   | the output count rises only with a verdict                         |
++------+--------------------------------------------------------------------+
+| E5   | a verdict answers a closed CTU (the RTL assertion at               |
+|      | mde_candidate_sequencer.sv, line 353)                              |
++------+--------------------------------------------------------------------+
+| E6   | the output count is at most 4, and at most 1 in the top            |
++------+--------------------------------------------------------------------+
+| E7   | source banks load in fill order, one load for each free bank, and  |
+|      | a bank loads again only after its BANK_FREE message                |
++------+--------------------------------------------------------------------+
+| E8   | each D arrives within 16 cycles of its candidate's last beat, the  |
+|      | bound that the RTL asserts (4.4)                                   |
++------+--------------------------------------------------------------------+
+
+E1 is a rule of the interface. E2 to E5 are kept by the partition's own
+logic, E6 and E7 by the top, and E8 by the window pipe. They were probed
+over the twelve runs and were never broken, but the proofs do not
+establish them.
 
 11.3 RTL assertions
 -------------------
