@@ -19,16 +19,16 @@ mde_top,bench_cycles,11584
 mde_top,bench_cycles_per_candidate,96
 mde_top,bench_drain_cycles,446
 mde_top,bench_fill_cycles,1378
-mde_top,cell_area_um2,5504.62
+mde_top,cell_area_um2,5505.06
 mde_top,core_area_um2,104876
 mde_top,die_area_um2,105879
 mde_top,excepted_endpoints,1472
 mde_top,exceptions,7
-mde_top,hold_slack_ns,0.009694
+mde_top,hold_slack_ns,0.010086
 mde_top,max_delays_ns,0.709
 mde_top,period_ns,0.709
-mde_top,power_mw,323.491
-mde_top,setup_slack_ns,0.001857
+mde_top,power_mw,323.718
+mde_top,setup_slack_ns,0.01324
 mde_top,synth_cells,19716
 mde_top,timed_endpoints,37230
-mde_top,wire_length_um,382588
+mde_top,wire_length_um,389982
