@@ -1489,12 +1489,19 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | (mde_decision_emitter.sv,    |                                                        |
 |                | line 195)                    |                                                        |
 +----------------+------------------------------+--------------------------------------------------------+
-| top 1, 21      | write enable of the 128-bit  | Listed. A read also writes the fill data into the word |
-|                | SRAM of reconstruction bank  | read, the SRAM returns the old word, and each output   |
-|                | 1 of partition 1 stuck at 1  | word is read once and refilled before it is read       |
-|                | (mde_sram_bank.sv, line 23)  | again. Probe: 3,418 reads of that bank, no word read   |
-|                |                              | twice without a write between. No proof tried          |
-|                |                              | (argument).                                            |
+| top 1, 21      | write enable of the 32-bit   | Listed. A read also writes the fill data into the word |
+|                | SRAM (bits 159:128) of       | read, the SRAM returns the old word, and each output   |
+|                | reconstruction bank 1 of     | word is read once and refilled before it is read       |
+|                | partition 1 stuck at 1       | again. Probe: 3,418 reads of that bank, no word read   |
+|                | (mde_sram_bank.sv, line 23)  | twice without a write between. A mutated word differs  |
+|                |                              | from the frozen one only from such a read until its    |
+|                |                              | next fill write, so the check asks that no read of a   |
+|                |                              | free address finds it in that state. It ran on the     |
+|                |                              | slot manager with its own assertions assumed and, as a |
+|                |                              | new assumption, fills and READ commands each counting  |
+|                |                              | beats 0 to 95 from a reset. ABC pdr: undecided at 900  |
+|                |                              | s (frame 100). Without the read order, bmc3 finds such |
+|                |                              | a read at frame 108. Argument.                         |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 1, 91      | last outer flag of the west  | Listed. With verdicts from both west partitions in one |
 |                | arbiter stuck at 1           | cycle, partition 1 always goes first, which moves each |
@@ -1529,9 +1536,17 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | module level (bmc, frame 2).                           |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 2, 95      | message queue write select   | Listed. As partition 2, 12: entry 3 is never written,  |
-|                | inverted in partition 1      | and the select differs only there. Probe: depth never  |
-|                | (mde_message_queue.sv, line  | 4. No separate proof.                                  |
-|                | 37)                          |                                                        |
+|                | of entry 3 inverted in       | and the select differs only there. Probe: depth never  |
+|                | partition 1                  | 4. Queue miter against the mutant, head entry compared |
+|                | (mde_message_queue.sv, line  | while valid, with no overflow or underflow and a depth |
+|                | 37)                          | of at most 3, the invariant that top 4, 13 proves for  |
+|                |                              | the partition module under E1 to E8: ABC pdr passes in |
+|                |                              | 1.4 s. With a depth of 4 allowed, bmc3 finds a         |
+|                |                              | difference at frame 8. Compared in every cycle, the    |
+|                |                              | head differs at frame 4 while the queue is empty. The  |
+|                |                              | compare then reads the head only into its rate         |
+|                |                              | pipeline, which a candidate refills long before its D  |
+|                |                              | (argument).                                            |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 2, 97      | reset of the second stage of | Listed. A write in flight can act once more, at the    |
 |                | the request synchronizer     | fifth clk edge after the rst_reg_n pin instead of the  |
@@ -1540,10 +1555,11 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | the interface gives rst_reg_n no latency. Probe: one   |
 |                |                              | cycle in reset_reg. Not equivalent (bmc, frame 3).     |
 +----------------+------------------------------+--------------------------------------------------------+
-| top 3, 5       | write enable of the 128-bit  | Listed. As partition 3, 3, in partition 1. Probe:      |
-|                | SRAM of reconstruction bank  | 3,418 reads, none of a word again without a write      |
-|                | 0 of partition 1 stuck at 1  | between. Argument.                                     |
-|                | (mde_sram_bank.sv, line 23)  |                                                        |
+| top 3, 5       | write enable of the 32-bit   | Listed. As partition 3, 3, in partition 1. Probe:      |
+|                | SRAM (bits 159:128) of       | 3,418 reads, none of a word again without a write      |
+|                | reconstruction bank 0 of     | between. The check of top 1, 21 on bank 0, under the   |
+|                | partition 1 stuck at 1       | same assumptions, ABC pdr: undecided at 900 s (frame   |
+|                | (mde_sram_bank.sv, line 23)  | 107). Argument.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 3, 6       | reset term of the operand    | Clock-gate run.                                        |
 |                | gate enable inverted in      |                                                        |
@@ -1599,18 +1615,32 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | line 283)                    |                                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 106     | CTU verdict hold of the west | Listed. It changes only when a verdict frees a slot,   |
-|                | arbiter inverted             | which moves recon_valid by a few cycles in errors and  |
-|                | (mde_ctrl_arbiter.sv, line   | reset_main, with no data, record or order change. The  |
-|                | 132)                         | interface bounds no such timing (argument). Probe:     |
-|                |                              | reached in 3,922 cycles. No proof beyond sign-off's.   |
+|                | arbiter inverted for         | which moves recon_valid by a few cycles in errors and  |
+|                | partition 0                  | reset_main, with no data, record or order change. The  |
+|                | (mde_ctrl_arbiter.sv, line   | interface bounds no such timing (argument). Probe:     |
+|                | 132)                         | reached in 3,922 cycles. Not equivalent at module      |
+|                |                              | level. In a miter of the arbiter against the mutant,   |
+|                |                              | with the lane compared while ctrl_valid is high, bmc3  |
+|                |                              | finds a difference at frame 4 (0.04 s), where a share  |
+|                |                              | verdict of partition 0 waits behind its busy output.   |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 107     | lane 2 valid stuck at 1 in   | Listed. It is reached only by an rst_n that is low at  |
 |                | the share decode of the      | exactly one clk edge, which leaves partition 2's       |
 |                | combiner (mde_combiner.sv,   | message register holding a share with valid low for    |
 |                | line 57)                     | one cycle after the combiner has left reset. Probe: 12 |
 |                |                              | times, all during the power-on reset. No run uses a    |
-|                |                              | one-cycle rst_n, and whether an output then changes    |
-|                |                              | was not determined. No proof.                          |
+|                |                              | one-cycle rst_n. Combiner miter against the mutant,    |
+|                |                              | with lane 2 fed by partition 2's event queue, best     |
+|                |                              | compare and D valid register behind the top's reset    |
+|                |                              | pipeline, the other lanes free, and data outputs       |
+|                |                              | compared while valid. With one low edge allowed, and   |
+|                |                              | the other lanes also cleared by the reset, bmc3 finds  |
+|                |                              | a difference out of reset at frame 8: the mutant       |
+|                |                              | counts the stale share, completes an unsplit sum and   |
+|                |                              | sends share verdicts. Assuming rst_n low at two edges  |
+|                |                              | or more (new), ABC pdr: undecided at 900 s, with 2 of  |
+|                |                              | 11 outputs proved, and ABC dprove stops undecided      |
+|                |                              | after 184 s.                                           |
 +----------------+------------------------------+--------------------------------------------------------+
 
 The proofs ran on the RTL read by Yosys, with every clock gate turned

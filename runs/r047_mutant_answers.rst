@@ -124,9 +124,82 @@ a proof that is decided only at module level under assumptions. The
 twelve kills above come from the new cases, and every other survivor of
 the ten draws is answered in the Johor-MDE Specification, section 11.2:
 ten by the clock-gate run, two by a decided proof and 26 listed with a
-reason. Five of the listed survivors have no proof attempt of their own,
-and the reasons of several rest on argument, as the table says.
+reason. Five of the listed survivors had no proof attempt of their own
+until the attempts of section 4, and the reasons of several rest on
+argument, as the table says.
 
 The proofs were run by hand on copies of the RTL, with Yosys and ABC, and
 their scripts are not part of the project. The probes were temporary
 counters in copies of the RTL, also not kept.
+
+4. Proof attempts
+=================
+
+Five listed survivors of the top draws had no proof attempt of their own.
+Each was then given one, on copies of the RTL written by hand outside the
+repository. Three are miters of a module against its mutated copy. The two
+SRAM mutants are checked on the slot manager instead, with a flag on the
+word at a free address that a read sets, because the mutated macro writes
+it then, and the next fill write of that word clears. Yosys (read_slang)
+read the copies with the RTL's assertions removed, or assumed where the
+table says so, the combiner's clock gates turned into load enables and
+scan_en held at 0. Every run starts from zeros in reset and ran in
+SymbiYosys on one core, stopped at 900 s of wall time. The commands had
+the form below, with a task for each set of assumptions.
+
+.. code-block:: sh
+
+   taskset -c 14 timeout 900 sby -f CHECK.sby TASK
+   taskset -c 14 timeout 900 yosys-abc -c "read_aiger MITER.aig; fold; strash; dprove -v"
+
+The attempts and their results are listed below. Frames are cycles from
+the start, and times are those of the engine.
+
++------------+--------------------------------------+------------+----------------------------+
+| mutant     | check and assumptions                | engine     | result                     |
++============+======================================+============+============================+
+| top 1, 21  | slot manager, no read of a free      | ABC pdr    | undecided at 900 s (frame  |
+|            | address of bank 1 after a read has   |            | 100)                       |
+|            | overwritten it, with its assertions  |            |                            |
+|            | assumed and fills and READ commands  |            |                            |
+|            | in beat order                        |            |                            |
++------------+--------------------------------------+------------+----------------------------+
+| top 1, 21  | the same without the read order      | ABC bmc3   | fails at frame 108 (285 s) |
++------------+--------------------------------------+------------+----------------------------+
+| top 3, 5   | the same check on bank 0             | ABC pdr    | undecided at 900 s (frame  |
+|            |                                      |            | 107)                       |
++------------+--------------------------------------+------------+----------------------------+
+| top 2, 95  | queue miter, head compared while     | ABC pdr    | proved (1.4 s)             |
+|            | valid, depth at most 3, no overflow  |            |                            |
+|            | or underflow                         |            |                            |
++------------+--------------------------------------+------------+----------------------------+
+| top 2, 95  | the same with a depth of 4 allowed   | ABC bmc3   | fails at frame 8           |
++------------+--------------------------------------+------------+----------------------------+
+| top 2, 95  | head compared in every cycle         | ABC bmc3   | fails at frame 4           |
++------------+--------------------------------------+------------+----------------------------+
+| top 4, 106 | west arbiter miter, lane compared    | ABC bmc3   | fails at frame 4, not      |
+|            | while ctrl_valid is high, no share   |            | equivalent                 |
+|            | and CTU verdict in one cycle         |            |                            |
++------------+--------------------------------------+------------+----------------------------+
+| top 4, 107 | combiner miter fed by partition 2's  | ABC pdr    | undecided at 900 s, 2 of   |
+|            | event queue, best compare and D      |            | 11 outputs proved          |
+|            | valid behind the reset pipeline,     |            |                            |
+|            | data compared while valid, rst_n low |            |                            |
+|            | at two edges or more                 |            |                            |
++------------+--------------------------------------+------------+----------------------------+
+| top 4, 107 | the same check                       | ABC dprove | undecided after 184 s, at  |
+|            |                                      |            | its own limits             |
++------------+--------------------------------------+------------+----------------------------+
+| top 4, 107 | the same with one low edge allowed,  | ABC bmc3   | fails at frame 8, not      |
+|            | the other lanes also cleared by the  |            | equivalent                 |
+|            | reset, outputs compared out of reset |            |                            |
++------------+--------------------------------------+------------+----------------------------+
+
+Only the queue mutant is proved, and only at module level under the
+depth bound, which rests on the partition proof of top 4, 13 and on E1 to
+E8. The arbiter mutant is not equivalent, and neither is the combiner
+mutant once rst_n may be low at a single edge. The two SRAM mutants and
+the combiner under the longer reset stay undecided, so their rows still
+rest on argument. The sign-off text of the two SRAM mutants names pin
+we_in of u_high, the 32-bit macro of bits 159:128, so their rows now say
+so.
