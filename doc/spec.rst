@@ -1426,11 +1426,11 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | s; ABC bmc3: no difference in 16 frames (600 s), short |
 |                |                              | of the 20 cycles to the first pair.                    |
 +----------------+------------------------------+--------------------------------------------------------+
-| partition 3, 3 | write enable of the 128-bit  | Listed. A read of bank 0 also writes the fill data     |
-|                | SRAM of reconstruction bank  | into the word read. The SRAM reads before it writes,   |
-|                | 0 stuck at 1                 | and the emitter reads each beat of an output slot      |
-|                | (mde_sram_bank.sv, line 23)  | once, while a slot is filled in full before it can be  |
-|                |                              | an output again. Probe: 13,690 reads, none of a word   |
+| partition 3, 3 | write enable of the 32-bit   | Listed. A read of bank 0 also writes the fill data     |
+|                | SRAM (bits 159:128) of       | into the word read. The SRAM reads before it writes,   |
+|                | reconstruction bank 0 stuck  | and the emitter reads each beat of an output slot      |
+|                | at 1 (mde_sram_bank.sv, line | once, while a slot is filled in full before it can be  |
+|                | 23)                          | an output again. Probe: 13,690 reads, none of a word   |
 |                |                              | again without a write between. PDR on the slot manager |
 |                |                              | with the emitter's read order assumed: undecided at    |
 |                |                              | 900 s (frame 97). Argument.                            |
