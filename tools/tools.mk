@@ -16,6 +16,12 @@ PNR_CMD = $(PIN) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) 
 # Parasitics of a routed DEF, by OpenRCX in the open database tool
 EXTRACT_CMD = $(PIN) openroad -threads $(THREADS) -no_init -no_splash -exit
 
+# Flat timing of the whole hierarchy, by OpenSTA. Under the scan enable's
+# case analysis the layout tool's timer took some conditional arcs of the
+# complex gates up to half again slower than OpenSTA and sign-off, on the
+# same netlist, parasitics and constraints (run r050).
+FLAT_CMD = $(PIN) sta -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
 # Pictures, from DEF in the open database viewer
 IMAGE_CMD = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit -gui $(1) > $(2) 2>&1
 
@@ -42,3 +48,6 @@ EQUIV_HELD                 := scan_en=0
 EQUIV_REMOVED_PORTS        := scan_out
 EQUIV_RUN = CPUS=$(CPUS) EQUIV_SOURCE=$(1) EQUIV_CLOCKS='$(EQUIV_CLOCKS_$(LEVEL))' EQUIV_HELD='$(EQUIV_HELD)' \
             EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_WALL=$(EQUIV_WALL) bash tools/equiv.sh
+
+# Layout tool commands of the functional ECO
+ECO_HOOKS := tools/eco_hooks.tcl
