@@ -60,6 +60,7 @@ KIT_VIEWS := $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(
 # of one level that starts a make of the other (ci, signoff) would pass its
 # own file down if the environment could set it.
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+TB_DIR    ?= tb
 SDC_FILE  := constraints/$(LEVEL).sdc
 SIGNOFF_TCL_DIR ?= /opt/signoff
 SYNTH_EFFORT ?= high
@@ -201,6 +202,30 @@ FINAL_SOURCE_mde_partition := route
 FINAL_SOURCE_mde_top       := eco
 FINAL_SOURCE := $(FINAL_SOURCE_$(LEVEL))
 export FINAL_SOURCE EXTRACT_CMD
+
+# A functional ECO takes the routed top named by ECO_START, brings in the
+# changed cones of the netlist synthesized here, and goes on to the same
+# final stage (see 'eco-top' below).
+ECO_START ?=
+ifneq ($(ECO_START),)
+FINAL_SOURCE := eco_route
+ECO_NETLIST  := $(B)/eco_netlist.v
+export ECO_START ECO_NETLIST ECO_HOOKS
+
+$(ECO_NETLIST): $(B)/synth.v $(ECO_START)/final.v scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py --new $(B)/synth.v --layout $(ECO_START)/final.v \
+	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS),--lef $(lef)) --out $@
+
+ECO_PLACE_INPUTS = $(call stage_inputs,eco_place) flow/$(LEVEL)/place.tcl flow/padding.tcl $(ECO_HOOKS) \
+                   $(ECO_NETLIST) $(ECO_START)/final.odb $(ECO_START)/scan_chains.tsv $(RULES_TCL)
+ECO_ROUTE_INPUTS = $(call stage_inputs,eco_route) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl flow/padding.tcl \
+                   flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(B)/eco_place.odb $(RULES_TCL)
+
+$(B)/eco_place.stamp: $(ECO_PLACE_INPUTS) FORCE
+	$(call stamp,$(ECO_PLACE_INPUTS),$(LAYOUT_DONT_USE))
+$(B)/eco_route.stamp: $(ECO_ROUTE_INPUTS) FORCE
+	$(call stamp,$(ECO_ROUTE_INPUTS),$(LAYOUT_DONT_USE))
+endif
 
 CTS_INPUTS   = $(call stage_inputs,cts) flow/padding.tcl flow/clock_report.tcl $(B)/place.odb $(RULES_TCL)
 ROUTE_INPUTS = $(call stage_inputs,route) flow/padding.tcl flow/clock_report.tcl flow/clock_layers.tcl $(B)/cts.odb $(RULES_TCL)
@@ -370,7 +395,7 @@ gatecheck:
 	for test in $(GATECHECK_TESTS); do \
 	    log=$(GATECHECK_DIR)/$$test.log; \
 	    $(call SIM_RUN,mde_tb,$(call SIM_DEFINE,GATE_CHECK) $(GATECHECK_RTL) $(SRAM_MODELS) \
-	        tb/ICGx2_ASAP7_75t_L.sv tb/mde_tb.sv +test=$$test +seed=1) > $$log 2>&1; \
+	        $(TB_DIR)/ICGx2_ASAP7_75t_L.sv $(TB_DIR)/mde_tb.sv +test=$$test +seed=1) > $$log 2>&1; \
 	    code=$$?; \
 	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^gatecheck: [1-9]' $$log; then \
 	        echo "gatecheck: $$test passed, $$(grep '^gatecheck:' $$log | cut -d' ' -f2-)"; \
@@ -397,11 +422,11 @@ CELL_MODELS    := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_T
                   SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
 XCHECK_NETLISTS := $(BUILD)/mde_top/synth.v $(BUILD)/mde_partition/synth.v
 
-XCHECK_INPUTS_rtl      = $(RTL_FILES) $(SRAM_MODELS) tb/ICGx2_ASAP7_75t_L.sv tb/$(XCHECK_TOP).sv
-XCHECK_INPUTS_netlist  = $(XCHECK_NETLISTS) $(SRAM_MODELS) $(CELL_MODELS) tb/$(XCHECK_TOP).sv
+XCHECK_INPUTS_rtl      = $(RTL_FILES) $(SRAM_MODELS) $(TB_DIR)/ICGx2_ASAP7_75t_L.sv $(TB_DIR)/$(XCHECK_TOP).sv
+XCHECK_INPUTS_netlist  = $(XCHECK_NETLISTS) $(SRAM_MODELS) $(CELL_MODELS) $(TB_DIR)/$(XCHECK_TOP).sv
 XCHECK_SOURCES_rtl     = $(XCHECK_INPUTS_rtl)
 XCHECK_SOURCES_netlist = $(XCHECK_DIR)/mde_top.v $(XCHECK_DIR)/mde_partition.v $(SRAM_MODELS) \
-                         $(CELL_MODELS) tb/$(XCHECK_TOP).sv
+                         $(CELL_MODELS) $(TB_DIR)/$(XCHECK_TOP).sv
 XCHECK_RUN_rtl     = SIM_RUN
 XCHECK_RUN_netlist = GATE_SIM_RUN
 
@@ -477,9 +502,9 @@ SCANSHIFT_ARGS_mde_top       := +chains=$(B)/scan_chains.tsv \
                                 $(call SIM_DEFINE,SCAN_SHIFT_TOP)
 
 SCANSHIFT_INPUTS  := $(foreach level,$(SCANSHIFT_LEVELS),$(BUILD)/$(level)/$(SCANSHIFT_STAGE).odb \
-                     $(BUILD)/$(level)/scan_chains.tsv) $(SRAM_MODELS) $(CELL_MODELS) tb/$(SCANSHIFT_TOP).sv
+                     $(BUILD)/$(level)/scan_chains.tsv) $(SRAM_MODELS) $(CELL_MODELS) $(TB_DIR)/$(SCANSHIFT_TOP).sv
 SCANSHIFT_SOURCES := $(foreach level,$(SCANSHIFT_LEVELS),$(SCANSHIFT_DIR)/sim_$(level).v) \
-                     $(SRAM_MODELS) $(CELL_MODELS) tb/$(SCANSHIFT_TOP).sv
+                     $(SRAM_MODELS) $(CELL_MODELS) $(TB_DIR)/$(SCANSHIFT_TOP).sv
 SCANSHIFT_BREAK_CHAIN    := $(word 1,$(subst :, ,$(SCANSHIFT_BREAK)))
 SCANSHIFT_BREAK_POSITION := $(word 2,$(subst :, ,$(SCANSHIFT_BREAK)))
 
@@ -584,7 +609,7 @@ flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(FLAT_MODE) FLAT_SDC=$(FLAT_SDC) \
            FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
            FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SRAM_CELLS="$(MACROS)" \
            FLAT_REPORT=$(FLAT_PREFIX)_$(1).rpt FLAT_PATHS=$(FLAT_PREFIX)_$(1)_paths.rpt \
-           $(call PNR_CMD,flow/flat_timing.tcl,$(FLAT_PREFIX)_$(1).log) > /dev/null 2>&1
+           $(call FLAT_CMD,flow/flat_timing.tcl,$(FLAT_PREFIX)_$(1).log)
 
 .PHONY: flat
 flat:
@@ -606,6 +631,51 @@ flat:
 	fi
 
 # ----------------------------------------------------------------------------
+# Release 1.1: functional ECO of the routed top
+# ----------------------------------------------------------------------------
+
+# The RTL, bench and model of release 1.0 stay as they are, and make still
+# builds its databases from them. The changes of release 1.1 stand as one
+# patch, applied to a copy under build/eco/src. The ECO stages start from
+# the routed 1.0 top in build/mde_top and build into build/eco/mde_top. The
+# partition and the rules are shared through links and never rebuilt there.
+ECO_PATCH       := eco/release_1_1.patch
+ECO_BUILD       := $(BUILD)/eco
+ECO_SOURCE      := $(ECO_BUILD)/src
+ECO_FOLDERS     := rtl tb model sim tests
+ECO_COPY_INPUTS  = $(ECO_PATCH) $(shell find $(ECO_FOLDERS) -type f | sort)
+
+$(ECO_BUILD)/source.stamp: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@{ sha256sum $(ECO_COPY_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
+
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.stamp
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_FOLDERS) $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+ECO_MAKE = $(MAKE) LEVEL=mde_top BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/mde_top TB_DIR=$(ECO_SOURCE)/tb \
+           RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | xargs)"
+
+.PHONY: eco-source eco-links eco-top
+eco-source: $(ECO_SOURCE)/applied
+
+eco-links:
+	@mkdir -p $(ECO_BUILD)
+	@ln -sfn ../mde_partition $(ECO_BUILD)/mde_partition
+	@ln -sfn ../rules $(ECO_BUILD)/rules
+
+# ECO_TARGETS names what the ECO level builds, its final database and
+# views by default; 'make eco-top ECO_TARGETS=scanshift' runs a check there.
+ECO_TARGETS ?= final views
+eco-top: eco-source eco-links
+	$(MAKE) LEVEL=mde_partition final views
+	$(MAKE) LEVEL=mde_top final views
+	$(ECO_MAKE) $(ECO_TARGETS)
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -613,16 +683,23 @@ flat:
 # The views are taken from the databases that sign-off judged. A level is
 # built here only when its final views are missing, so that a changed flow
 # script never re-routes a level between sign-off and hand-off. The copies
-# follow a content stamp of those outputs.
-HANDOFF_DIR     := $(BUILD)/handoff
+# follow a content stamp of those outputs. RELEASE names the release whose
+# top is handed off: 1.1, the ECO top, or 1.0, the top as first signed off.
+# The partition is the same in both.
+RELEASE         ?= 1.1
+HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
-TOP_BUILD       := $(BUILD)/mde_top
+TOP_BUILD_1.0   := $(BUILD)/mde_top
+TOP_BUILD_1.1   := $(BUILD)/eco/mde_top
+TOP_MAKE_1.0    := $(MAKE) LEVEL=mde_top final views
+TOP_MAKE_1.1    := $(MAKE) eco-top
+TOP_BUILD       := $(TOP_BUILD_$(RELEASE))
 PARTITION_BUILD := $(BUILD)/mde_partition
 
-# level_outputs LEVEL: final database, GDS, netlist, parasitics and views
-level_outputs = $(addprefix $(BUILD)/$(1)/,final.odb final.gds final.v final.spef views/$(1).lef \
-                $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib))
+# level_outputs FOLDER LEVEL: final database, GDS, netlist, parasitics and views
+level_outputs = $(addprefix $(1)/,final.odb final.gds final.v final.spef views/$(2).lef \
+                $(foreach corner,$(VIEW_CORNERS),views/$(2)_$(corner).lib))
 
 # ASAP7 has one set of RC rules for every corner, so each level hands off
 # one SPEF, named for the corners it serves.
@@ -637,20 +714,27 @@ HANDOFF_FILES     := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP) $(HANDOFF_PARTIT
 
 # Level outputs
 $(HANDOFF_WORK)/levels.stamp: FORCE
+	@test -n "$(TOP_BUILD)" || { echo "handoff: unknown release '$(RELEASE)', give 1.0 or 1.1"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
-	@ls $(call level_outputs,mde_partition) > /dev/null 2>&1 || $(MAKE) LEVEL=mde_partition final views
-	@ls $(call level_outputs,mde_top) > /dev/null 2>&1 || $(MAKE) LEVEL=mde_top final views
-	$(call stamp,$(call level_outputs,mde_partition) $(call level_outputs,mde_top),)
+	@ls $(call level_outputs,$(PARTITION_BUILD),mde_partition) > /dev/null 2>&1 || $(MAKE) LEVEL=mde_partition final views
+	@ls $(call level_outputs,$(TOP_BUILD),mde_top) > /dev/null 2>&1 || $(TOP_MAKE_$(RELEASE))
+	$(call stamp,$(call level_outputs,$(PARTITION_BUILD),mde_partition) $(call level_outputs,$(TOP_BUILD),mde_top),$(RELEASE))
 
 # Copies
-$(HANDOFF_DIR)/%.gds: $(HANDOFF_WORK)/levels.stamp
-	cp $(BUILD)/$*/final.gds $@
-$(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/levels.stamp
-	cp $(BUILD)/$*/final.v $@
-$(HANDOFF_DIR)/%_$(RC_CORNERS).spef: $(HANDOFF_WORK)/levels.stamp
-	cp $(BUILD)/$*/final.spef $@
-$(HANDOFF_DIR)/%.lef: $(HANDOFF_WORK)/levels.stamp
-	cp $(BUILD)/$*/views/$*.lef $@
+$(HANDOFF_DIR)/mde_top.gds: $(HANDOFF_WORK)/levels.stamp
+	cp $(TOP_BUILD)/final.gds $@
+$(HANDOFF_DIR)/mde_top.v: $(HANDOFF_WORK)/levels.stamp
+	cp $(TOP_BUILD)/final.v $@
+$(HANDOFF_DIR)/mde_top_$(RC_CORNERS).spef: $(HANDOFF_WORK)/levels.stamp
+	cp $(TOP_BUILD)/final.spef $@
+$(HANDOFF_DIR)/mde_top.lef: $(HANDOFF_WORK)/levels.stamp
+	cp $(TOP_BUILD)/views/mde_top.lef $@
+$(HANDOFF_DIR)/mde_partition.v: $(HANDOFF_WORK)/levels.stamp
+	cp $(PARTITION_BUILD)/final.v $@
+$(HANDOFF_DIR)/mde_partition_$(RC_CORNERS).spef: $(HANDOFF_WORK)/levels.stamp
+	cp $(PARTITION_BUILD)/final.spef $@
+$(HANDOFF_DIR)/mde_partition.lef: $(HANDOFF_WORK)/levels.stamp
+	cp $(PARTITION_BUILD)/views/mde_partition.lef $@
 $(HANDOFF_DIR)/mde_top_%.lib: $(HANDOFF_WORK)/levels.stamp
 	cp $(TOP_BUILD)/views/$(@F) $@
 $(HANDOFF_DIR)/mde_partition_%.lib: $(HANDOFF_WORK)/levels.stamp
@@ -693,7 +777,7 @@ $(HANDOFF_WORK)/commit.stamp: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_WORK)/checks.rpt $(HANDOFF_WORK)/commit.stamp scripts/manifest.py
-	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_RULES)
+	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --release $(RELEASE) --out $@ $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_RULES)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -705,9 +789,13 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 # Both levels from a clean build to GDS, the whole sign-off of each, the
 # partition first since the top's check of levels reads its run, and the
-# project's own checks. It runs outside CI. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the same runs.
+# project's own checks. The release 1.1 ECO of the top follows, with its
+# own sign-off and the same checks on the ECO top. It runs outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs.
 SIGNOFF_FLAGS ?=
+ECO_TOP       := $(ECO_BUILD)/mde_top
+PARTITION_LEF := $(BUILD)/mde_partition/views/mde_partition.lef
+TOP_FLOORPLAN_SETTINGS := $(foreach stage,floorplan grid place,--settings flow/mde_top/$(stage).tcl)
 
 signoff:
 	$(MAKE) LEVEL=mde_partition final views
@@ -715,9 +803,9 @@ signoff:
 	$(MAKE) LEVEL=mde_top final views
 	signoff run signoff/mde_top.toml $(SIGNOFF_FLAGS)
 	python3 scripts/mfg_rules.py check --level partition --def $(BUILD)/mde_partition/final.def \
-	    --lef $(BUILD)/mde_partition/views/mde_partition.lef --rules $(RULES_DIR)/rules.json
+	    --lef $(PARTITION_LEF) --rules $(RULES_DIR)/rules.json
 	python3 scripts/mfg_rules.py check --level top --def $(BUILD)/mde_top/final.def \
-	    --lef $(BUILD)/mde_partition/views/mde_partition.lef --lef $(BUILD)/mde_top/views/mde_top.lef \
+	    --lef $(PARTITION_LEF) --lef $(BUILD)/mde_top/views/mde_top.lef \
 	    --rules $(RULES_DIR)/rules.json
 	python3 scripts/vt_share.py $(BUILD)/mde_partition/final.def
 	python3 scripts/vt_share.py $(BUILD)/mde_top/final.def
@@ -728,5 +816,20 @@ signoff:
 	$(MAKE) gatecheck
 	$(MAKE) flat
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top/report.json
+	$(MAKE) eco-top
+	signoff run signoff/mde_top_eco.toml $(SIGNOFF_FLAGS)
+	python3 scripts/check_floorplan.py --level top --def $(ECO_TOP)/final.def \
+	    --floorplan-def $(BUILD)/mde_top/floorplan.def --lef $(PARTITION_LEF) $(TOP_FLOORPLAN_SETTINGS) \
+	    --rules $(RULES_DIR)/rules.json
+	python3 scripts/mfg_rules.py check --level top --def $(ECO_TOP)/final.def \
+	    --lef $(PARTITION_LEF) --lef $(ECO_TOP)/views/mde_top.lef --rules $(RULES_DIR)/rules.json
+	python3 scripts/vt_share.py $(ECO_TOP)/final.def
+	$(MAKE) eco-top ECO_TARGETS="scanshift SCANSHIFT_STAGE=final"
+	$(MAKE) eco-top ECO_TARGETS="xcheck"
+	$(MAKE) eco-top ECO_TARGETS="xcheck XCHECK_VIEW=netlist"
+	$(MAKE) eco-top ECO_TARGETS="gatecheck"
+	$(MAKE) eco-top ECO_TARGETS="flat"
+	$(MAKE) eco-top ECO_TARGETS="equiv EQUIV_STAGE=final"
+	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top_eco/report.json
 
 .PHONY: signoff

@@ -118,7 +118,8 @@ foreach driver $listed_drivers {
     if {$port eq "" || [get_property $port direction] ne "input"} {
         continue
     }
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    set net [get_nets -quiet [get_full_name $port]]
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
     if {![llength $loads]} {
         incr unread_ports
     }

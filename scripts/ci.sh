@@ -111,6 +111,35 @@ step drc_top gate router_drc_top -- python3 scripts/report_value.py \
 step flat_timing gate flat_timing -- make flat
 step equivalence_top make LEVEL=mde_top equiv EQUIV_STAGE=final
 
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO of the top
+# ----------------------------------------------------------------------------
+
+# The patched RTL and bench first, then the ECO on the routed top and the
+# same checks as above on its result
+E=$BUILD/eco/mde_top
+step eco_source make eco-source
+step function_eco signoff_only signoff/mde_top_eco.toml eco lock,design,bench
+step flow_eco make eco-top
+step floorplan_eco gate floorplan_eco -- python3 scripts/check_floorplan.py --level top \
+    --def "$E/final.def" --floorplan-def "$T/floorplan.def" --lef "$PARTITION_LEF" \
+    --settings flow/mde_top/floorplan.tcl --settings flow/mde_top/grid.tcl \
+    --settings flow/mde_top/place.tcl \
+    --rules "$BUILD/rules/rules.json"
+step rules_eco gate rules_eco -- python3 scripts/mfg_rules.py check --level top \
+    --def "$E/final.def" --lef "$PARTITION_LEF" --lef "$E/views/mde_top.lef" \
+    --rules "$BUILD/rules/rules.json"
+step vt_eco python3 scripts/vt_share.py "$E/final.def"
+step scan_eco make eco-top ECO_TARGETS="scanshift SCANSHIFT_STAGE=final"
+step setup_eco gate routed_setup_eco -- python3 scripts/report_value.py \
+    "$E/reports/final_timing.rpt" setup_wns_ps --min 0
+step hold_eco gate routed_hold_eco -- python3 scripts/report_value.py \
+    "$E/reports/final_timing.rpt" hold_wns_ps --min 0
+step drc_eco gate router_drc_eco -- python3 scripts/report_value.py \
+    "$E/reports/route_checks.rpt" router_markers --max 0
+step flat_timing_eco gate flat_timing_eco -- make eco-top ECO_TARGETS=flat
+step equivalence_eco make eco-top ECO_TARGETS="equiv EQUIV_STAGE=final"
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

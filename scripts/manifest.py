@@ -39,6 +39,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Manifest of the hand-off views")
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True, help="release of the views")
     parser.add_argument("files", nargs="+", help="file names in the hand-off folder")
     arguments = parser.parse_args(argv)
 
@@ -57,7 +58,7 @@ def main(argv=None):
 
     width = max(len(name) for name in arguments.files)
     lines = [
-        "# Johor-MDE hand-off views of mde_top",
+        f"# Johor-MDE hand-off views of mde_top, release {arguments.release}",
         f"# built from commit {commit}{state}",
         "#",
         *(f"# {note}" for note in NOTES),
