@@ -7,7 +7,8 @@ Johor-MDE Mode Decision Engine: Review
 
 The plan of the engine was reviewed before design work, against the
 requirements alone, by working concrete cases through it. A second review
-of the plan followed with five more cases. Each case that held is listed
+of the plan followed with five more cases, and the functional ECO of
+release 1.1 had a review of its own. Each case that held is listed
 below with its severity, the fix taken into the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -197,3 +198,50 @@ the plan as it then stood.
      - Separate committed tables, kept through ``rst_n``. Only they are
        sent to the partitions.
      - bench run reset_main
+
+4. Review of the release 1.1 ECO
+================================
+
+The plan of the functional ECO of release 1.1 (specification, section 12)
+was reviewed in the same way before it was carried out. The cases are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - The upper half of the register write data does not exist in
+       release 1.0, since no register was wider than 16 bits and
+       synthesis removed the flops behind ``reg_wdata[31:16]``. An
+       unfenced ECO placement puts those flops half way to the west
+       pins, over partition 1, and legalization moves them into a
+       channel or the corridor, which hold only repeaters and clock
+       buffers.
+     - high
+     - The flops come back with the ECO, and its new cells are placed
+       inside the top region as the first placement's fence held them.
+       The ``reg_wdata[31:16]`` allow entry of the structure check is
+       dropped from the ECO's configuration.
+     - floorplan check and scan shift on the ECO top
+   * - ECO-2
+     - A clock gate for ETHRESH hung on a leaf buffer of the clock tree
+       puts its 32 registers about 100 ps after the rest of the tree,
+       near 708 ps of insertion and 166 ps of skew.
+     - medium
+     - ETHRESH loads through an enable on ungated flops, which hang on
+       the nearest leaf buffers of the ungated ``clk`` tree.
+     - flat timing on the ECO top
+   * - ECO-3
+     - A write to ETHRESH cut by ``rst_reg_n`` before its acknowledge
+       left the window in which a record may carry either value
+       undefined, so two benches could disagree.
+     - medium
+     - Either value until the first access acknowledged after the reset,
+       then the value that a read of ETHRESH shows (interface 7.4).
+     - bench run reset_reg of the patched bench

@@ -17,6 +17,12 @@ Pixels are 10-bit unsigned. A beat carries 16 pixels, pixel ``i`` in bits
 ``[10i+9:10i]``, pixel 0 leftmost. Arithmetic is defined in the
 specification, section 3.
 
+This document describes release 1.1. Release 1.1 adds the early
+termination threshold ETHRESH (7.2, 7.4) and the flag ``below`` in
+best-update records (6.2). Release 1.0 has neither: it ignores writes to
+address 0x005, reads it as 0, and sends bit [44] of every best-update
+record as 0. Everything else is the same in both releases.
+
 2. Ports
 ========
 
@@ -113,24 +119,24 @@ source.
 
 Each beat of ``candq_data`` has the layout below.
 
-+-----------+-------+---------------------------------------------+
-| bits      | field | meaning                                     |
-+===========+=======+=============================================+
-| [191]     | close | close token, see 4.3                        |
-+-----------+-------+---------------------------------------------+
-| [190]     | last  | last candidate of this CTU on this stream   |
-+-----------+-------+---------------------------------------------+
-| [189]     | unsplit | this candidate is one quadrant share of an |
-|           |       | unsplit 64x64 candidate                     |
-+-----------+-------+---------------------------------------------+
-| [188]     | seq   | CTU sequence bit, toggles every CTU         |
-+-----------+-------+---------------------------------------------+
-| [187:176] | mode  | mode identifier, returned in the record     |
-+-----------+-------+---------------------------------------------+
-| [175:160] | rate  | rate estimate R, unsigned                   |
-+-----------+-------+---------------------------------------------+
-| [159:0]   | pixels| 16 reconstructed pixels                     |
-+-----------+-------+---------------------------------------------+
++-----------+---------+---------------------------------------------+
+| bits      | field   | meaning                                     |
++===========+=========+=============================================+
+| [191]     | close   | close token, see 4.3                        |
++-----------+---------+---------------------------------------------+
+| [190]     | last    | last candidate of this CTU on this stream   |
++-----------+---------+---------------------------------------------+
+| [189]     | unsplit | this candidate is one quadrant share of an  |
+|           |         | unsplit 64x64 candidate                     |
++-----------+---------+---------------------------------------------+
+| [188]     | seq     | CTU sequence bit, toggles every CTU         |
++-----------+---------+---------------------------------------------+
+| [187:176] | mode    | mode identifier, returned in the record     |
++-----------+---------+---------------------------------------------+
+| [175:160] | rate    | rate estimate R, unsigned                   |
++-----------+---------+---------------------------------------------+
+| [159:0]   | pixels  | 16 reconstructed pixels                     |
++-----------+---------+---------------------------------------------+
 
 Bits [191:160] are the tag and rate. They are read from the first beat of a
 candidate only and ignored on its other 95 beats.
@@ -288,7 +294,7 @@ A best-update record has the layout below.
 +---------+----------+---------------------------------------------------+
 | [45]    | unsplit  | 1 for a new best unsplit candidate                |
 +---------+----------+---------------------------------------------------+
-| [44]    | reserved | 0                                                 |
+| [44]    | below    | cost under the early termination threshold (7.4)  |
 +---------+----------+---------------------------------------------------+
 | [43:32] | mode     | mode of the new best (stream 0's share if unsplit)|
 +---------+----------+---------------------------------------------------+
@@ -366,6 +372,9 @@ reads return 0.
 +-------------+----------------+------+---------------------------------------------+
 | 0x004       | ID             | RO   | 0x4D44_4501                                 |
 +-------------+----------------+------+---------------------------------------------+
+| 0x005       | ETHRESH        | RW   | [31:0] early termination threshold (7.4);   |
+|             |                |      | power-on 0                                  |
++-------------+----------------+------+---------------------------------------------+
 | 0x010-0x01F | WEIGHT0-15     | RW   | [7:0] texture weight k, unsigned 1.7;       |
 |             |                |      | power-on 0x80                               |
 +-------------+----------------+------+---------------------------------------------+
@@ -376,7 +385,8 @@ reads return 0.
 
 LAMBDA and WEIGHT hold the shadow tables. Writes to them change no cost
 until a COMMIT. Bits above a register's width are ignored on write and
-read as 0.
+read as 0. ETHRESH is not a table. It has no shadow copy, COMMIT leaves
+it as it is, and a write to it is in force when it is acknowledged.
 
 7.3 When tables take effect
 ---------------------------
@@ -386,6 +396,52 @@ first source beat is accepted. A COMMIT acknowledged before that beat is
 offered applies to the CTU. When a commit and the first source beat meet
 in one cycle, the CTU takes the tables from before the commit. All four
 quadrants and every candidate of a CTU use the same tables.
+
+7.4 Early termination threshold
+-------------------------------
+
+The prediction pipe stops its candidate search for a quadrant once a
+candidate is good enough, which the flag ``below`` of a best-update record
+tells it. The flag is 1 when the record's cost is strictly lower than the
+threshold below, and 0 otherwise.
+
++-----------------------+---------------------------------------------------+
+| record                | threshold                                         |
++=======================+===================================================+
+| quadrant (unsplit 0)  | ETHRESH                                           |
++-----------------------+---------------------------------------------------+
+| unsplit (unsplit 1)   | 4 x ETHRESH, or 2^32-1 where that is larger       |
++-----------------------+---------------------------------------------------+
+
+With ETHRESH at 0 the flag is never set, so an engine whose ETHRESH is
+never written behaves as release 1.0. Summary beats carry no flag.
+
+The last beat of a record's candidate decides which value of ETHRESH its
+flag uses. For an unsplit candidate it is the last beat of the share whose
+last beat was accepted latest. The outcomes where a write to ETHRESH and a
+record meet are listed below.
+
++-------------------------------------------+-------------------------------------------+
+| case                                      | flag of the record                        |
++===========================================+===========================================+
+| last beat accepted after the write's      | for the written value                     |
+| ``reg_ack`` rose                          |                                           |
++-------------------------------------------+-------------------------------------------+
+| last beat accepted before the write's     | for the written value or the one before   |
+| ``reg_ack`` rose                          |                                           |
++-------------------------------------------+-------------------------------------------+
+| write cut by ``rst_reg_n`` before its     | for the written value or the one before   |
+| acknowledge, last beat accepted before    |                                           |
+| the first access acknowledged after the   |                                           |
+| reset                                     |                                           |
++-------------------------------------------+-------------------------------------------+
+| write cut by ``rst_reg_n`` before its     | for the value that a read of ETHRESH      |
+| acknowledge, last beat accepted after the | returns at that access                    |
+| first access acknowledged after the reset |                                           |
++-------------------------------------------+-------------------------------------------+
+
+A write cut by ``rst_reg_n`` before its acknowledge takes effect whole or
+not at all, as a table write does (section 8).
 
 8. Resets
 =========
@@ -399,16 +455,16 @@ the engine after synchronization. Their effects are listed below.
 | ``rst_n`` alone      | Empties the engine: source, candidates, slots, records    |
 |                      | and outputs. CTU indices, STATUS and CTU_COUNT restart    |
 |                      | at 0, and every stream expects sequence bit 0. The shadow |
-|                      | and committed tables keep their contents. A register      |
-|                      | request waits until the reset ends.                       |
+|                      | and committed tables and ETHRESH keep their contents. A   |
+|                      | register request waits until the reset ends.              |
 +----------------------+-----------------------------------------------------------+
 | ``rst_reg_n`` alone  | Resets the clk_reg side of the register port. ``reg_ack`` |
 |                      | is low and requests are ignored until it ends. A write in |
 |                      | flight either takes effect whole or not at all. The       |
 |                      | engine runs on.                                           |
 +----------------------+-----------------------------------------------------------+
-| both together        | As both above, and the shadow and committed tables take   |
-|                      | their power-on values.                                    |
+| both together        | As both above, and the shadow and committed tables and    |
+|                      | ETHRESH take their power-on values.                       |
 +----------------------+-----------------------------------------------------------+
 
 Every valid and ready output of the ``clk`` domain is low from at most 3
