@@ -158,9 +158,9 @@ foreach bterm [$block getBTerms] {
 puts "eco repair: $port_buffers input ports buffered"
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # Repair shifts a few start cells by a site to make room for its buffers.
 # They go back to their places before the new cells are legalized.
