@@ -657,9 +657,9 @@ $(ECO_SOURCE)/applied: $(ECO_BUILD)/source.stamp
 	touch $@
 
 ECO_MAKE = $(MAKE) LEVEL=mde_top BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/mde_top TB_DIR=$(ECO_SOURCE)/tb \
-           RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | xargs)"
+           RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | xargs)" ROUTED_IMAGE=doc/images/mde_top_eco_routed.png
 
-.PHONY: eco-source eco-links eco-top
+.PHONY: eco-source eco-links eco-top eco-picture
 eco-source: $(ECO_SOURCE)/applied
 
 eco-links:
@@ -668,12 +668,25 @@ eco-links:
 	@ln -sfn ../rules $(ECO_BUILD)/rules
 
 # ECO_TARGETS names what the ECO level builds, its final database and
-# views by default; 'make eco-top ECO_TARGETS=scanshift' runs a check there.
+# views by default; 'make eco-top ECO_TARGETS=scanshift' runs a check there,
+# and ECO_TARGETS=image-routed draws doc/images/mde_top_eco_routed.png.
 ECO_TARGETS ?= final views
 eco-top: eco-source eco-links
 	$(MAKE) LEVEL=mde_partition final views
 	$(MAKE) LEVEL=mde_top final views
 	$(ECO_MAKE) $(ECO_TARGETS)
+
+# Picture of the new cells over the top region, from x = 300 to 500 um,
+# which holds every new cell but the repeaters of the long input wires
+ECO_PICTURE := doc/images/mde_top_eco_cells.png
+
+$(ECO_PICTURE): scripts/eco_picture.py $(ECO_BUILD)/mde_top/final.def $(BUILD)/mde_top/final.def
+	python3 scripts/eco_picture.py --start $(BUILD)/mde_top/final.def --eco $(ECO_BUILD)/mde_top/final.def \
+	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_VIEWS)/mde_partition.lef,--lef $(lef)) \
+	    --scale 5 --window 300 500 --out $(ECO_BUILD)/eco_cells.svg
+	convert $(ECO_BUILD)/eco_cells.svg -strip $@
+
+eco-picture: $(ECO_PICTURE)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
