@@ -32,3 +32,20 @@ mde_top,setup_slack_ns,0.01324
 mde_top,synth_cells,19716
 mde_top,timed_endpoints,37230
 mde_top,wire_length_um,389982
+mde_top_eco,bench_cycles,11584
+mde_top_eco,bench_cycles_per_candidate,96
+mde_top_eco,bench_drain_cycles,446
+mde_top_eco,bench_fill_cycles,1378
+mde_top_eco,cell_area_um2,5587.17
+mde_top_eco,core_area_um2,104876
+mde_top_eco,die_area_um2,105879
+mde_top_eco,excepted_endpoints,1600
+mde_top_eco,exceptions,7
+mde_top_eco,hold_slack_ns,0.010007
+mde_top_eco,max_delays_ns,0.709
+mde_top_eco,period_ns,0.709
+mde_top_eco,power_mw,323.821
+mde_top_eco,setup_slack_ns,0.011963
+mde_top_eco,synth_cells,20662
+mde_top_eco,timed_endpoints,37506
+mde_top_eco,wire_length_um,407320
