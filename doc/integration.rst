@@ -10,7 +10,8 @@ one hard block, ``mde_top``, with its four partitions inside. The
 accelerator places it once in each of its eight pipes. The block has one
 supply and two clocks, routes M1 to M7, and carries its power on M8 and
 M9. Every figure below names the run that gave it. The runs are listed in
-the project's run table, and the release run is r046.
+the project's run table. The release run of release 1.0 is r046 and that of
+release 1.1 is r051.
 
 The outline is given below.
 
@@ -222,9 +223,12 @@ VSS. Power and drop include the SRAMs at 1.5 mW for each
 
 The block is handed over as the views below. ``make handoff`` collects
 them from the signed-off databases of both levels into
-``build/handoff/``, checks them, and lists each file with its size, its
-SHA-256 and the commit it was built from in ``MANIFEST``. The commit is
-marked dirty when the tree held uncommitted changes.
+``build/handoff/RELEASE``, checks them, and lists each file with its
+size, its SHA-256, the release and the commit it was built from in
+``MANIFEST``. The commit is marked dirty when the tree held uncommitted
+changes. ``RELEASE`` is 1.1 by default, the ECO top of section 11, and
+``make handoff RELEASE=1.0`` builds the views of release 1.0 from the
+same checkout. The partition's views are the same in both.
 
 +--------------------------------------+----------------------------------------------+
 | file                                 | contents and how it is made                  |
@@ -299,3 +303,36 @@ power and drop figures, which count the SRAMs at their stated power, and
 the DRC and LVS of the GDS, in which the SRAMs are black boxes taken by
 their LEF pins. The chip's DRC and LVS must also take them as black
 boxes until their layout is merged.
+
+11. Release 1.1
+===============
+
+Release 1.1 adds the early termination threshold. Firmware writes ETHRESH
+at register address 0x005, and bit [44] of every best-update record,
+``below``, tells the prediction pipe that the record's cost lies under it
+(Johor-MDE Interface, sections 7.2 and 7.4). With ETHRESH at its power-on
+value of 0 the block behaves as release 1.0. Ports, pins, outline, pin
+order and the partition are those of release 1.0, so the chip's floorplan
+and the partition's views need no change. The figures of release 1.1
+that differ from release 1.0 are listed below.
+
++------------------------------+-----------------------+-----------------------+
+| figure                       | release 1.0           | release 1.1           |
++==============================+=======================+=======================+
+| register map                 | 0x005 unmapped (reads | 0x005 ETHRESH, RW, 32 |
+|                              | 0)                    | bits                  |
++------------------------------+-----------------------+-----------------------+
+| best-update record bit 44    | reserved, 0           | below (interface 7.4) |
++------------------------------+-----------------------+-----------------------+
+| setup at SS, hold at FF      | +13.2 ps, +10.1 ps    | +12.0 ps, +10.0 ps    |
+|                              | (r049)                | (r051)                |
++------------------------------+-----------------------+-----------------------+
+| top's own placed cells       | 35,774                | 36,418                |
++------------------------------+-----------------------+-----------------------+
+| flops of chains 16 and 19    | 2,575 and 98          | 2,612 and 130         |
++------------------------------+-----------------------+-----------------------+
+| insertion and skew at SS     | 611.1 ps, 68.7 ps     | 613.8 ps, 71.3 ps     |
+|                              | (r050)                | (r051)                |
++------------------------------+-----------------------+-----------------------+
+| power of the block           | 323.7 mW (r049)       | 323.8 mW (r051)       |
++------------------------------+-----------------------+-----------------------+

@@ -690,7 +690,7 @@ the sizing parameter, and no function was added or removed to approach
 it.
 
 The changes made after the freeze are listed below, each with the report
-that called for it. None changes the outline.
+or need that called for it. None changes the outline.
 
 +---------+-------------------------------------------+----------------------------+
 | commit  | change                                    | reason                     |
@@ -707,6 +707,12 @@ that called for it. None changes the outline.
 |         |                                           | state, whose reset         |
 |         |                                           | pipeline showed a short    |
 |         |                                           | false reset (run r041).    |
++---------+-------------------------------------------+----------------------------+
+| eco/    | Release 1.1: the early termination        | The prediction pipe stops  |
+| patch   | threshold ETHRESH and the flag ``below``  | its candidate search for a |
+|         | of best-update records, as a functional   | quadrant once a candidate  |
+|         | ECO on the routed 1.0 top (section 12).   | is good enough. The layout |
+|         | The 1.0 RTL is unchanged.                 | was frozen (run r050).     |
 +---------+-------------------------------------------+----------------------------+
 
 7. Clocks and resets
@@ -1781,3 +1787,153 @@ measure. Those that exist are listed below.
 Both layout checks are tested on good and bad cases of their own by
 ``scripts/test_checks.sh``. Each of the other checks was seen to fail on a
 planted fault (run record r027, and run r045 for the clock-gate run).
+
+12. Release 1.1 ECO
+===================
+
+12.1 Change
+-----------
+
+Release 1.1 adds the early termination threshold ETHRESH at register
+address 0x005 and the flag ``below`` in bit [44] of best-update records
+(Johor-MDE Interface, sections 7.2 and 7.4). The prediction pipe reads
+the flag to stop its candidate search for a quadrant. The block was
+signed off and its layout frozen, so the change is made as a functional
+ECO on the routed top of release 1.0. It uses the reserved record bit and
+an unused register address, so no port, pin or partition changes, and the
+partition's database and views are those of release 1.0.
+
+The RTL change is confined to three modules of the top, listed below.
+
++-------------------------+-------------------------------------------------+
+| module                  | change                                          |
++=========================+=================================================+
+| ``mde_register_port``   | ETHRESH, 32 flops loaded through an enable on   |
+|                         | the ungated ``clk``, cleared only by both       |
+|                         | resets as the tables are; its read path         |
++-------------------------+-------------------------------------------------+
+| ``mde_decision_emitter``| one flag for each waiting record, compared with |
+|                         | ETHRESH when the record arrives, and driven     |
+|                         | into bit [44] of the record that leaves         |
++-------------------------+-------------------------------------------------+
+| ``mde_top``             | ETHRESH wired from the register port to the     |
+|                         | decision emitter                                |
++-------------------------+-------------------------------------------------+
+
+A record arrives at the decision emitter after its candidate's last beat,
+so its flag is compared with the value of ETHRESH that the interface
+requires, or with a later one only where the interface allows either.
+The compare was first placed on the record as it leaves, behind the
+waiting-record pick, and missed the period by 269 ps at the ECO's routed
+stage (run r050). At arrival it has the cycle after the cost leaves the
+combiner's register. An unsplit record compares the cost's upper 30 bits
+with ETHRESH[29:0], which equals the compare with four times ETHRESH
+below the saturation, so no shifted copy of the threshold stands in front
+of the compare.
+
+Release 1.0 has no flops behind ``reg_wdata[31:16]``, since no register
+was wider than 16 bits and synthesis removed them. ETHRESH brings back 16
+flops of the register port's input register and 16 of the request hold
+register, both on ``clk_reg``, with the 32 of ETHRESH and the five flags
+on ``clk``, 69 flops in all.
+
+12.2 Sources and builds
+-----------------------
+
+The RTL, bench and model of release 1.0 stay as they are, and
+``make LEVEL=mde_top final`` still builds the 1.0 top from them. The
+changes of release 1.1 stand as one patch, ``eco/release_1_1.patch``,
+which ``make eco-source`` applies to a copy of ``rtl``, ``tb``,
+``model``, ``sim`` and ``tests`` under ``build/eco/src``.
+``scripts/eco_patch.sh`` writes the patch again from an edited copy.
+``make eco-top`` builds the 1.0 levels if needed and then the ECO top in
+``build/eco/mde_top``, with the partition and the manufacturability rules
+of ``build`` linked in, never rebuilt.
+
+12.3 ECO stages
+---------------
+
+The ECO is two layout stages on the routed 1.0 top, followed by the same
+final stage and views as every level. Synthesis of the patched RTL uses
+the same script and settings as the 1.0 top.
+
+``eco_place`` (flow/eco_place.tcl) takes the 1.0 database with its fill.
+The fill is removed, since the final stage places it again and gives the
+same names and masters wherever no new cell stands. The patched netlist
+is given the start's scan cells and chain links (scripts/eco_netlist.py)
+and brought into the database by the layout tool's netlist update, which
+keeps every cell that still serves. Registers keep their names, and new
+logic cells are named ``eco_cell_N``. The new cells are placed inside the
+top region, between the channels beside partitions 1 and 2, as the fence
+of the first placement held them, with every start cell locked. Each new
+flop is clocked from the nearest leaf buffer of its clock's ungated tree,
+and inserted into the top's own scan chain of its clock, 16 to 18 for
+``clk`` and 19 for ``clk_reg``, just ahead of the nearest flop of that
+chain. No clock gate is added (design review ECO-2).
+
+``eco_route`` (flow/eco_route.tcl) routes the nets that touch new cells,
+extracts the layout, and repairs it with every start cell and every net
+that does not touch a new cell held. The 16 inputs ``reg_wdata[31:16]``
+get the port buffer that every other switching input has. Repair cells
+are named ``eco_repair_N``. Start cells that repair shifts by a site go
+back to their places before the new cells are legalized again. The
+changed nets are then routed once more, and router markers or antenna
+violations stop the stage.
+
+12.4 Results
+------------
+
+The results of the ECO are listed below (run r050).
+
++------------------------------------+--------------------------------------------------------------------------+
+| figure                             | ECO top                                                                  |
++====================================+==========================================================================+
+| cells added                        | 662: 69 flops, 417 logic cells and 176 repair cells, 16 of them the port |
+|                                    | buffers of reg_wdata[31:16] (sign-off frozen figure)                     |
++------------------------------------+--------------------------------------------------------------------------+
+| cells removed, resized, moved      | 18 removed, all of the changed cones; 0 resized; 0 start cells moved     |
++------------------------------------+--------------------------------------------------------------------------+
+| nets rerouted                      | 1,391 (sign-off frozen figure)                                           |
++------------------------------------+--------------------------------------------------------------------------+
+| top's own placed cells             | 36,418, against 35,774 in release 1.0                                    |
++------------------------------------+--------------------------------------------------------------------------+
+| patched top synthesized            | 20,662 cells, against 19,716                                             |
++------------------------------------+--------------------------------------------------------------------------+
+| setup at SS, hold at FF            | +12.0 ps and +10.0 ps at sign-off, against +13.2 ps and +10.1 ps (run    |
+|                                    | r049)                                                                    |
++------------------------------------+--------------------------------------------------------------------------+
+| new flops' clocks                  | from 28 leaf buffers, the farthest 43.9 um away; no clock gate added     |
++------------------------------------+--------------------------------------------------------------------------+
+| scan chains                        | chain 16 holds 2,612 flops (37 new), chain 19 130 (32 new); 17 and 18    |
+|                                    | unchanged                                                                |
++------------------------------------+--------------------------------------------------------------------------+
+| insertion and skew                 | 613.8 ps and 71.3 ps at SS, 368.3 ps and 52.0 ps at FF, flat timing;     |
+|                                    | 611.1 ps and 68.7 ps for release 1.0 by the same script                  |
++------------------------------------+--------------------------------------------------------------------------+
+| power                              | 323.8 mW, against 323.7 mW                                               |
++------------------------------------+--------------------------------------------------------------------------+
+| static drop of the top             | 1.16% VDD and 1.25% VSS, unchanged; 1.87% and 2.07% with the partition's |
++------------------------------------+--------------------------------------------------------------------------+
+| SLVT share                         | 10.2% of the top's own cells                                             |
++------------------------------------+--------------------------------------------------------------------------+
+| wire length                        | 407,320 um, against 389,982 um                                           |
++------------------------------------+--------------------------------------------------------------------------+
+
+12.5 Sign-off
+-------------
+
+The ECO top has its own sign-off configuration,
+``signoff/mde_top_eco.toml``, which includes the top's locked limits. It
+judges the patched RTL and its bench (``eco/design.json``) and the
+synthesized netlist of the patched RTL, and drops the structure allowance
+for ``reg_wdata[31:16]``, which are read now. Its ``[frozen]`` table
+starts from the routed 1.0 top with its fill and keeps ports, pins, pin
+order, outline and placement. Its ``except`` list names the 18 cells of
+the changed cones that the netlist update removed, and nothing else. The
+comparison reported no fill cell among its changes, so the list names
+none, and the start is the database with its fill. The goals are at most
+1,500 cells added, and the cells moved and nets rerouted are recorded.
+
+The project's checks of 11.5 run on the ECO top as on the 1.0 top, and
+``make signoff`` runs them after both 1.0 levels. The static drop of the
+partition and of the ECO top are added per rail as for release 1.0.
