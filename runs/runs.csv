@@ -52,3 +52,6 @@ r046b,2026-12-22,513a394,mde_top,final (routed; ECO; release 1.0; sign-off PASS)
 r049a,2026-12-23,ccabe55,mde_partition,final (routed; release 1.0.1; sign-off PASS),15.1,0.0,8.9,0,0,7504.7,50771
 r049b,2026-12-23,ccabe55,mde_top,final (routed; ECO; release 1.0.1; sign-off PASS),14.6,0.0,10.1,0,0,5505.1,35774
 r050,2026-12-23,48ea175,mde_top_eco,final (routed ECO of release 1.1; sign-off PASS),13.9,0.0,10.0,0,0,5587.2,36418
+r051a,2026-12-23,5043f7a,mde_partition,final (routed; release 1.1; sign-off PASS),15.1,0.0,8.9,0,0,7504.7,50771
+r051b,2026-12-23,5043f7a,mde_top,final (routed; ECO; release 1.0 rebuilt in release 1.1; sign-off PASS),14.6,0.0,10.1,0,0,5505.1,35774
+r051c,2026-12-23,5043f7a,mde_top_eco,final (routed ECO of release 1.1; sign-off PASS),13.9,0.0,10.0,0,0,5587.2,36418
