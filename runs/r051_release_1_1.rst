@@ -105,8 +105,17 @@ of the slow clock-to-output.
 - The partition's utilization (61.2%) is from the floorplan check of run
   r049; ``make signoff`` runs the floorplan check on the ECO top only.
 - The DRC of the release runs judged the default windows only; the other
-  draws of release 1.0 are in run r048, and none was drawn for the ECO
-  top.
+  draws of release 1.0 are in run r048. After the release, three more
+  draws of the ECO top (``--only drc --seed N`` for N = 1 to 3, each with
+  its own output folder) passed, and with the release run's they judged
+  483 of its 1,120 windows, with no marker outside the kit's stock
+  classes. They took every window of the top region but those inside the
+  six SRAM bodies and three on the north edge (columns 33, 40 and 45 of
+  row 13), so every window that holds a new cell was judged.
+
+  .. code-block:: text
+
+     drc_coverage: 483 of 1120 windows judged (43.1%), grid 80 x 14
 - With the 5% late derate on the clock network, the latest clock pin of
   the ECO top reads 652.9 ps, 2.9 ps over the 650 ps limit, and that of
   the 1.0 top 650.1 ps by the same script. The project's flat check
