@@ -110,8 +110,8 @@ of the slow clock-to-output.
   its own output folder) passed, and with the release run's they judged
   483 of its 1,120 windows, with no marker outside the kit's stock
   classes. They took every window of the top region but those inside the
-  six SRAM bodies and three on the north edge (columns 33, 40 and 45 of
-  row 13), so every window that holds a new cell was judged.
+  SRAM bodies and three on the north edge (columns 33, 40 and 45 of row
+  13), so every window that holds a new cell was judged.
 
   .. code-block:: text
 
