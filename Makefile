@@ -227,6 +227,30 @@ $(B)/eco_route.stamp: $(ECO_ROUTE_INPUTS) FORCE
 	$(call stamp,$(ECO_ROUTE_INPUTS),$(LAYOUT_DONT_USE))
 endif
 
+# Release 1.2 adds spare-cell groups to the released layout of a level,
+# named by SPARE_START_<level>, and goes on to the same final stage (see
+# 'spares' below).
+SPARES ?=
+ifeq ($(SPARES),1)
+SPARE_START  := $(SPARE_START_$(LEVEL))
+FINAL_SOURCE := spares_route
+export SPARE_START
+
+SPARES_INPUTS       = $(call stage_inputs,spares) flow/$(LEVEL)/place.tcl flow/padding.tcl $(SPARE_START) \
+                      $(dir $(SPARE_START))scan_chains.tsv $(RULES_TCL)
+SPARES_ROUTE_INPUTS = $(call stage_inputs,spares_route) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/route.tcl \
+                      flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(B)/spares.odb $(RULES_TCL)
+
+$(B)/spares.stamp: $(SPARES_INPUTS) FORCE
+	$(call stamp,$(SPARES_INPUTS),$(LAYOUT_DONT_USE))
+$(B)/spares_route.stamp: $(SPARES_ROUTE_INPUTS) FORCE
+	$(call stamp,$(SPARES_ROUTE_INPUTS),$(LAYOUT_DONT_USE))
+
+.PHONY: spare-cells spare-route
+spare-cells: $(B)/spares.odb
+spare-route: $(B)/spares_route.odb
+endif
+
 CTS_INPUTS   = $(call stage_inputs,cts) flow/padding.tcl flow/clock_report.tcl $(B)/place.odb $(RULES_TCL)
 ROUTE_INPUTS = $(call stage_inputs,route) flow/padding.tcl flow/clock_report.tcl flow/clock_layers.tcl $(B)/cts.odb $(RULES_TCL)
 ECO_INPUTS   = $(call stage_inputs,eco) flow/padding.tcl flow/parasitics.tcl flow/extract.tcl $(B)/route.odb \
@@ -409,9 +433,11 @@ gatecheck:
 # Reset check in four states
 # ----------------------------------------------------------------------------
 
-# XCHECK_VIEW=rtl runs the RTL, XCHECK_VIEW=netlist the synthesized netlists
-# of mde_top and mde_partition on the PDK cell models.
-XCHECK_VIEW ?= rtl
+# XCHECK_VIEW=rtl runs the RTL, XCHECK_VIEW=netlist the netlists of mde_top
+# and mde_partition on the PDK cell models, those of synthesis or of the
+# stage that XCHECK_STAGE names.
+XCHECK_VIEW  ?= rtl
+XCHECK_STAGE ?= synth
 XCHECK_DIR  := $(BUILD)/xcheck/$(XCHECK_VIEW)
 XCHECK_LOG  := $(XCHECK_DIR)/sim.log
 XCHECK_TOP  := mde_reset_check_tb
@@ -420,7 +446,7 @@ SRAM_MODELS := $(sort $(wildcard sim/*.sv))
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
                   SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
-XCHECK_NETLISTS := $(BUILD)/mde_top/synth.v $(BUILD)/mde_partition/synth.v
+XCHECK_NETLISTS := $(BUILD)/mde_top/$(XCHECK_STAGE).v $(BUILD)/mde_partition/$(XCHECK_STAGE).v
 
 XCHECK_INPUTS_rtl      = $(RTL_FILES) $(SRAM_MODELS) $(TB_DIR)/ICGx2_ASAP7_75t_L.sv $(TB_DIR)/$(XCHECK_TOP).sv
 XCHECK_INPUTS_netlist  = $(XCHECK_NETLISTS) $(SRAM_MODELS) $(CELL_MODELS) $(TB_DIR)/$(XCHECK_TOP).sv
@@ -441,9 +467,9 @@ xcheck:
 	done
 	@if [ $(XCHECK_VIEW) = netlist ]; then \
 	    for level in mde_top mde_partition; do \
-	        sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' $(BUILD)/$$level/synth.v > $(XCHECK_DIR)/$$level.v || exit 1; \
-	        newer=$$(find $(RTL_FILES) -newer $(BUILD)/$$level/synth.v | head -3 | xargs); \
-	        test -z "$$newer" || echo "xcheck: note: $(BUILD)/$$level/synth.v is older than $$newer"; \
+	        sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' $(BUILD)/$$level/$(XCHECK_STAGE).v > $(XCHECK_DIR)/$$level.v || exit 1; \
+	        newer=$$(find $(RTL_FILES) -newer $(BUILD)/$$level/$(XCHECK_STAGE).v | head -3 | xargs); \
+	        test -z "$$newer" || echo "xcheck: note: $(BUILD)/$$level/$(XCHECK_STAGE).v is older than $$newer"; \
 	    done; \
 	fi
 	@$(call $(XCHECK_RUN_$(XCHECK_VIEW)),$(XCHECK_TOP),$(XCHECK_SOURCES_$(XCHECK_VIEW))) > $(XCHECK_LOG) 2>&1; \
@@ -689,6 +715,79 @@ $(ECO_PICTURE): scripts/eco_picture.py $(ECO_BUILD)/mde_top/final.def $(BUILD)/m
 eco-picture: $(ECO_PICTURE)
 
 # ----------------------------------------------------------------------------
+# Release 1.2: spare cells on the released levels
+# ----------------------------------------------------------------------------
+
+# The partition takes its groups on its routed database of release 1.0,
+# the top on the routed ECO top of release 1.1, both before fill, since the
+# final stage does nothing but fill, extraction and views. Each builds into
+# build/spares. The spare top is placed, timed and merged with the spare
+# partition's views and GDS. The synthesized netlists are those of the
+# released levels, copied with their stamps, since synthesis is not run
+# again.
+SPARE_BUILD := $(BUILD)/spares
+SPARE_START_mde_partition := $(BUILD)/mde_partition/route.odb
+SPARE_START_mde_top       := $(ECO_BUILD)/mde_top/eco_route.odb
+SPARE_TARGETS ?= final views
+
+SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) SPARES=1 \
+             SPARE_START_mde_partition=$(SPARE_START_mde_partition) SPARE_START_mde_top=$(SPARE_START_mde_top)
+SPARE_TOP_SOURCES = TB_DIR=$(ECO_SOURCE)/tb RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | xargs)" \
+                    ROUTED_IMAGE=doc/images/mde_top_spares_routed.png
+
+.PHONY: spare-links spare-partition spare-top
+spare-links:
+	@mkdir -p $(SPARE_BUILD)/mde_partition $(SPARE_BUILD)/mde_top
+	@ln -sfn ../rules $(SPARE_BUILD)/rules
+
+spare-partition: spare-links
+	$(MAKE) LEVEL=mde_partition final views
+	@cmp -s $(BUILD)/mde_partition/synth.stamp $(SPARE_BUILD)/mde_partition/synth.stamp || \
+	    cp -p $(BUILD)/mde_partition/synth.stamp $(BUILD)/mde_partition/synth.v $(SPARE_BUILD)/mde_partition/
+	$(SPARE_MAKE) LEVEL=mde_partition $(SPARE_TARGETS)
+
+# SPARE_TARGETS names what each spare level builds, its final database
+# and views by default; 'make spare-top SPARE_TARGETS=scanshift' runs a
+# check at the top, with the spare partition built first.
+spare-top: spare-links eco-top
+	$(SPARE_MAKE) LEVEL=mde_partition final views
+	@cmp -s $(BUILD)/mde_partition/synth.stamp $(SPARE_BUILD)/mde_partition/synth.stamp || \
+	    cp -p $(BUILD)/mde_partition/synth.stamp $(BUILD)/mde_partition/synth.v $(SPARE_BUILD)/mde_partition/
+	@cmp -s $(ECO_BUILD)/mde_top/synth.stamp $(SPARE_BUILD)/mde_top/synth.stamp || \
+	    cp -p $(ECO_BUILD)/mde_top/synth.stamp $(ECO_BUILD)/mde_top/synth.v $(SPARE_BUILD)/mde_top/
+	$(SPARE_MAKE) LEVEL=mde_top $(SPARE_TOP_SOURCES) $(SPARE_TARGETS)
+
+# The project's layout checks of both spare levels, on the databases built:
+# each start against its released level, the floorplan targets with the
+# utilization judged at the floorplan of release 1.0, the rules, the SLVT
+# share and the spare report.
+SPARE_PARTITION := $(SPARE_BUILD)/mde_partition
+SPARE_TOP       := $(SPARE_BUILD)/mde_top
+SPARE_PARTITION_LEF := $(SPARE_PARTITION)/views/mde_partition.lef
+PARTITION_FLOORPLAN_SETTINGS := $(foreach stage,floorplan grid place,--settings flow/mde_partition/$(stage).tcl)
+
+.PHONY: spare-checks
+spare-checks:
+	python3 scripts/start_check.py --start $(BUILD)/mde_partition/route.def --released $(BUILD)/mde_partition/final.def
+	python3 scripts/start_check.py --start $(ECO_BUILD)/mde_top/eco_route.def --released $(ECO_BUILD)/mde_top/final.def
+	python3 scripts/check_floorplan.py --level partition --def $(SPARE_PARTITION)/final.def \
+	    --floorplan-def $(BUILD)/mde_partition/floorplan.def $(PARTITION_FLOORPLAN_SETTINGS) \
+	    --rules $(RULES_DIR)/rules.json
+	python3 scripts/check_floorplan.py --level top --def $(SPARE_TOP)/final.def \
+	    --floorplan-def $(BUILD)/mde_top/floorplan.def --lef $(SPARE_PARTITION_LEF) \
+	    $(foreach stage,floorplan grid place,--settings flow/mde_top/$(stage).tcl) --rules $(RULES_DIR)/rules.json
+	python3 scripts/mfg_rules.py check --level partition --def $(SPARE_PARTITION)/final.def \
+	    --lef $(SPARE_PARTITION_LEF) --rules $(RULES_DIR)/rules.json
+	python3 scripts/mfg_rules.py check --level top --def $(SPARE_TOP)/final.def \
+	    --lef $(SPARE_PARTITION_LEF) --lef $(SPARE_TOP)/views/mde_top.lef --rules $(RULES_DIR)/rules.json
+	python3 scripts/vt_share.py $(SPARE_PARTITION)/final.def
+	python3 scripts/vt_share.py $(SPARE_TOP)/final.def
+	python3 scripts/spare_report.py --level partition --def $(SPARE_PARTITION)/final.def \
+	    --settings flow/mde_partition/spares.tcl
+	python3 scripts/spare_report.py --level top --def $(SPARE_TOP)/final.def --lef $(SPARE_PARTITION_LEF) \
+	    --settings flow/mde_top/spares.tcl --settings flow/mde_top/place.tcl
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -696,19 +795,27 @@ eco-picture: $(ECO_PICTURE)
 # The views are taken from the databases that sign-off judged. A level is
 # built here only when its final views are missing, so that a changed flow
 # script never re-routes a level between sign-off and hand-off. The copies
-# follow a content stamp of those outputs. RELEASE names the release whose
-# top is handed off: 1.1, the ECO top, or 1.0, the top as first signed off.
-# The partition is the same in both.
-RELEASE         ?= 1.1
+# follow a content stamp of those outputs. RELEASE names the release
+# handed off: 1.2, both levels with spare cells, 1.1, the ECO top, or 1.0,
+# the top as first signed off. Releases 1.0 and 1.1 share the partition.
+RELEASE         ?= 1.2
 HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
 TOP_BUILD_1.0   := $(BUILD)/mde_top
 TOP_BUILD_1.1   := $(BUILD)/eco/mde_top
+TOP_BUILD_1.2   := $(SPARE_BUILD)/mde_top
 TOP_MAKE_1.0    := $(MAKE) LEVEL=mde_top final views
 TOP_MAKE_1.1    := $(MAKE) eco-top
+TOP_MAKE_1.2    := $(MAKE) spare-top
+PARTITION_BUILD_1.0 := $(BUILD)/mde_partition
+PARTITION_BUILD_1.1 := $(BUILD)/mde_partition
+PARTITION_BUILD_1.2 := $(SPARE_BUILD)/mde_partition
+PARTITION_MAKE_1.0  := $(MAKE) LEVEL=mde_partition final views
+PARTITION_MAKE_1.1  := $(MAKE) LEVEL=mde_partition final views
+PARTITION_MAKE_1.2  := $(MAKE) spare-partition
 TOP_BUILD       := $(TOP_BUILD_$(RELEASE))
-PARTITION_BUILD := $(BUILD)/mde_partition
+PARTITION_BUILD := $(PARTITION_BUILD_$(RELEASE))
 
 # level_outputs FOLDER LEVEL: final database, GDS, netlist, parasitics and views
 level_outputs = $(addprefix $(1)/,final.odb final.gds final.v final.spef views/$(2).lef \
@@ -727,9 +834,9 @@ HANDOFF_FILES     := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP) $(HANDOFF_PARTIT
 
 # Level outputs
 $(HANDOFF_WORK)/levels.stamp: FORCE
-	@test -n "$(TOP_BUILD)" || { echo "handoff: unknown release '$(RELEASE)', give 1.0 or 1.1"; exit 1; }
+	@test -n "$(TOP_BUILD)" || { echo "handoff: unknown release '$(RELEASE)', give 1.0, 1.1 or 1.2"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
-	@ls $(call level_outputs,$(PARTITION_BUILD),mde_partition) > /dev/null 2>&1 || $(MAKE) LEVEL=mde_partition final views
+	@ls $(call level_outputs,$(PARTITION_BUILD),mde_partition) > /dev/null 2>&1 || $(PARTITION_MAKE_$(RELEASE))
 	@ls $(call level_outputs,$(TOP_BUILD),mde_top) > /dev/null 2>&1 || $(TOP_MAKE_$(RELEASE))
 	$(call stamp,$(call level_outputs,$(PARTITION_BUILD),mde_partition) $(call level_outputs,$(TOP_BUILD),mde_top),$(RELEASE))
 
@@ -802,9 +909,10 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 # Both levels from a clean build to GDS, the whole sign-off of each, the
 # partition first since the top's check of levels reads its run, and the
-# project's own checks. The release 1.1 ECO of the top follows, with its
-# own sign-off and the same checks on the ECO top. It runs outside CI.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs.
+# project's own checks. The release 1.1 ECO of the top follows, then the
+# release 1.2 spare levels, each with its own sign-off and the same checks.
+# It runs outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
+# the same runs.
 SIGNOFF_FLAGS ?=
 ECO_TOP       := $(ECO_BUILD)/mde_top
 PARTITION_LEF := $(BUILD)/mde_partition/views/mde_partition.lef
@@ -844,5 +952,17 @@ signoff:
 	$(MAKE) eco-top ECO_TARGETS="flat"
 	$(MAKE) eco-top ECO_TARGETS="equiv EQUIV_STAGE=final"
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top_eco/report.json
+	$(MAKE) spare-top
+	signoff run signoff/mde_partition_spares.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/mde_top_spares.toml $(SIGNOFF_FLAGS)
+	$(MAKE) spare-checks
+	$(MAKE) spare-partition SPARE_TARGETS="scanshift SCANSHIFT_STAGE=final"
+	$(MAKE) spare-top SPARE_TARGETS="scanshift SCANSHIFT_STAGE=final"
+	$(MAKE) spare-top SPARE_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
+	$(MAKE) spare-top SPARE_TARGETS="flat"
+	$(MAKE) spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
+	$(MAKE) spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
+	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \
+	    $(BUILD)/signoff/mde_top_spares/report.json
 
 .PHONY: signoff
