@@ -757,6 +757,24 @@ spare-top: spare-links eco-top
 	    cp -p $(ECO_BUILD)/mde_top/synth.stamp $(ECO_BUILD)/mde_top/synth.v $(SPARE_BUILD)/mde_top/
 	$(SPARE_MAKE) LEVEL=mde_top $(SPARE_TOP_SOURCES) $(SPARE_TARGETS)
 
+# Pictures of the spare cells over the start's cells, the whole partition
+# and the top region of the top
+SPARE_PICTURE_LEFS = $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(SPARE_BUILD)/mde_partition/views/mde_partition.lef,--lef $(lef))
+SPARE_PICTURES := doc/images/mde_partition_spares.png doc/images/mde_top_spares.png
+
+doc/images/mde_partition_spares.png: scripts/eco_picture.py $(SPARE_BUILD)/mde_partition/final.def
+	python3 scripts/eco_picture.py --start $(BUILD)/mde_partition/route.def --eco $(SPARE_BUILD)/mde_partition/final.def \
+	    $(SPARE_PICTURE_LEFS) --scale 5 --new-name spare --out $(SPARE_BUILD)/mde_partition_spares.svg
+	convert $(SPARE_BUILD)/mde_partition_spares.svg -colors 16 -strip $@
+
+doc/images/mde_top_spares.png: scripts/eco_picture.py $(SPARE_BUILD)/mde_top/final.def
+	python3 scripts/eco_picture.py --start $(ECO_BUILD)/mde_top/eco_route.def --eco $(SPARE_BUILD)/mde_top/final.def \
+	    $(SPARE_PICTURE_LEFS) --scale 5 --window 330 468 --new-name spare --out $(SPARE_BUILD)/mde_top_spares.svg
+	convert $(SPARE_BUILD)/mde_top_spares.svg -colors 16 -strip $@
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_PICTURES)
+
 # The project's layout checks of both spare levels, on the databases built:
 # each start against its released level, the floorplan targets with the
 # utilization judged at the floorplan of release 1.0, the rules, the SLVT

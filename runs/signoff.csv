@@ -15,6 +15,22 @@ mde_partition,setup_slack_ns,0.01536
 mde_partition,synth_cells,42580
 mde_partition,timed_endpoints,31014
 mde_partition,wire_length_um,359986
+mde_partition_spares,bench_cycles,11584
+mde_partition_spares,bench_cycles_per_candidate,96
+mde_partition_spares,bench_drain_cycles,446
+mde_partition_spares,bench_fill_cycles,1378
+mde_partition_spares,cell_area_um2,7575.53
+mde_partition_spares,core_area_um2,18136.4
+mde_partition_spares,die_area_um2,18727.7
+mde_partition_spares,excepted_endpoints,0
+mde_partition_spares,exceptions,1
+mde_partition_spares,hold_slack_ns,0.008907
+mde_partition_spares,period_ns,0.709
+mde_partition_spares,power_mw,67.8121
+mde_partition_spares,setup_slack_ns,0.015334
+mde_partition_spares,synth_cells,42580
+mde_partition_spares,timed_endpoints,31014
+mde_partition_spares,wire_length_um,360683
 mde_top,bench_cycles,11584
 mde_top,bench_cycles_per_candidate,96
 mde_top,bench_drain_cycles,446
@@ -49,3 +65,20 @@ mde_top_eco,setup_slack_ns,0.011963
 mde_top_eco,synth_cells,20662
 mde_top_eco,timed_endpoints,37506
 mde_top_eco,wire_length_um,407320
+mde_top_spares,bench_cycles,11584
+mde_top_spares,bench_cycles_per_candidate,96
+mde_top_spares,bench_drain_cycles,446
+mde_top_spares,bench_fill_cycles,1378
+mde_top_spares,cell_area_um2,5660
+mde_top_spares,core_area_um2,104876
+mde_top_spares,die_area_um2,105879
+mde_top_spares,excepted_endpoints,1600
+mde_top_spares,exceptions,7
+mde_top_spares,hold_slack_ns,0.010001
+mde_top_spares,max_delays_ns,0.709
+mde_top_spares,period_ns,0.709
+mde_top_spares,power_mw,323.834
+mde_top_spares,setup_slack_ns,0.012101
+mde_top_spares,synth_cells,20662
+mde_top_spares,timed_endpoints,37506
+mde_top_spares,wire_length_um,408035

@@ -140,6 +140,56 @@ step drc_eco gate router_drc_eco -- python3 scripts/report_value.py \
 step flat_timing_eco gate flat_timing_eco -- make eco-top ECO_TARGETS=flat
 step equivalence_eco make eco-top ECO_TARGETS="equiv EQUIV_STAGE=final"
 
+# ----------------------------------------------------------------------------
+# Release 1.2 spare cells
+# ----------------------------------------------------------------------------
+
+# Spare groups on the routed partition and ECO top, the early sign-off of
+# each placed spare level, and the same checks with the spare report
+SP=$BUILD/spares/mde_partition
+ST=$BUILD/spares/mde_top
+SPARE_LEF=$SP/views/mde_partition.lef
+step flow_spares make spare-top
+step early_spare_partition signoff run signoff/mde_partition_spares.toml --early "$SP/spares.def" \
+    --out "$OUT/early_spare_partition" -j "$CORES"
+step early_spare_top signoff run signoff/mde_top_spares.toml --early "$ST/spares.def" \
+    --out "$OUT/early_spare_top" -j "$CORES"
+step start_spare_partition python3 scripts/start_check.py --start "$P/route.def" --released "$P/final.def"
+step start_spare_top python3 scripts/start_check.py --start "$E/eco_route.def" --released "$E/final.def"
+step floorplan_spare_partition python3 scripts/check_floorplan.py --level partition \
+    --def "$SP/final.def" --floorplan-def "$P/floorplan.def" \
+    --settings flow/mde_partition/floorplan.tcl --settings flow/mde_partition/grid.tcl \
+    --settings flow/mde_partition/place.tcl \
+    --rules "$BUILD/rules/rules.json"
+step floorplan_spare_top python3 scripts/check_floorplan.py --level top \
+    --def "$ST/final.def" --floorplan-def "$T/floorplan.def" --lef "$SPARE_LEF" \
+    --settings flow/mde_top/floorplan.tcl --settings flow/mde_top/grid.tcl \
+    --settings flow/mde_top/place.tcl \
+    --rules "$BUILD/rules/rules.json"
+step rules_spare_partition python3 scripts/mfg_rules.py check --level partition \
+    --def "$SP/final.def" --lef "$SPARE_LEF" --rules "$BUILD/rules/rules.json"
+step rules_spare_top python3 scripts/mfg_rules.py check --level top \
+    --def "$ST/final.def" --lef "$SPARE_LEF" --lef "$ST/views/mde_top.lef" \
+    --rules "$BUILD/rules/rules.json"
+step vt_spare_partition python3 scripts/vt_share.py "$SP/final.def"
+step vt_spare_top python3 scripts/vt_share.py "$ST/final.def"
+step spares_partition python3 scripts/spare_report.py --level partition --def "$SP/final.def" \
+    --settings flow/mde_partition/spares.tcl
+step spares_top python3 scripts/spare_report.py --level top --def "$ST/final.def" --lef "$SPARE_LEF" \
+    --settings flow/mde_top/spares.tcl --settings flow/mde_top/place.tcl
+step scan_spare_partition make spare-partition SPARE_TARGETS="scanshift SCANSHIFT_STAGE=final"
+step scan_spare_top make spare-top SPARE_TARGETS="scanshift SCANSHIFT_STAGE=final"
+for level in partition top; do
+    folder=$SP
+    [ $level = top ] && folder=$ST
+    step setup_spare_$level python3 scripts/report_value.py "$folder/reports/final_timing.rpt" setup_wns_ps --min 0
+    step hold_spare_$level python3 scripts/report_value.py "$folder/reports/final_timing.rpt" hold_wns_ps --min 0
+    step drc_spare_$level python3 scripts/report_value.py "$folder/reports/route_checks.rpt" router_markers --max 0
+done
+step flat_timing_spares make spare-top SPARE_TARGETS=flat
+step equivalence_spare_partition make spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
+step equivalence_spare_top make spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per micron")
     parser.add_argument("--window", type=float, nargs=2, metavar=("WEST", "EAST"),
                         help="x range to draw, in microns")
+    parser.add_argument("--new-name", default="new", help="legend word for the added cells")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -82,6 +83,7 @@ def main():
     shapes = []
     legend = {"block": "#9aa5b1", "start": "#d9dde2", "new flop": "#1f5fbf",
               "new logic": "#d7263d", "repair": "#f29e4c"}
+    names = {kind: kind.replace("new", args.new_name, 1) for kind in legend}
     for name, (master, x, y, orient) in eco.items():
         if master.startswith(("FILLER", "TAPCELL")):
             continue
@@ -109,12 +111,14 @@ def main():
                              f'fill="{legend[kind]}"/>')
     counts = {kind: sum(1 for shape_kind, _ in shapes if shape_kind == kind) for kind in order}
     x = 10
-    for kind in order:
+    shown = [kind for kind in order if counts[kind]]
+    step = min(150, (width - 10) / len(shown))
+    for kind in shown:
         lines.append(f'<rect x="{x}" y="{height + 12:.0f}" width="14" height="14" fill="{legend[kind]}" '
                      f'stroke="black"/>')
         lines.append(f'<text x="{x + 20}" y="{height + 24:.0f}" font-size="13" font-family="DejaVu Sans">'
-                     f'{kind} ({counts[kind]})</text>')
-        x += 150
+                     f'{names[kind]} ({counts[kind]})</text>')
+        x += step
     lines.append("</svg>")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
