@@ -722,9 +722,9 @@ eco-picture: $(ECO_PICTURE)
 # the top on the routed ECO top of release 1.1, both before fill, since the
 # final stage does nothing but fill, extraction and views. Each builds into
 # build/spares. The spare top is placed, timed and merged with the spare
-# partition's views and GDS. The synthesized netlists are those of the
-# released levels, copied with their stamps, since synthesis is not run
-# again.
+# partition's views and GDS. The synthesized netlists, their stamps and
+# stages are those of the released levels, linked in, since synthesis is
+# not run again.
 SPARE_BUILD := $(BUILD)/spares
 SPARE_START_mde_partition := $(BUILD)/mde_partition/route.odb
 SPARE_START_mde_top       := $(ECO_BUILD)/mde_top/eco_route.odb
@@ -739,11 +739,13 @@ SPARE_TOP_SOURCES = TB_DIR=$(ECO_SOURCE)/tb RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*
 spare-links:
 	@mkdir -p $(SPARE_BUILD)/mde_partition $(SPARE_BUILD)/mde_top
 	@ln -sfn ../rules $(SPARE_BUILD)/rules
+	@for item in synth.stamp synth.v synth_stages; do \
+	    ln -sfn ../../mde_partition/$$item $(SPARE_BUILD)/mde_partition/$$item; \
+	    ln -sfn ../../eco/mde_top/$$item $(SPARE_BUILD)/mde_top/$$item; \
+	done
 
 spare-partition: spare-links
 	$(MAKE) LEVEL=mde_partition final views
-	@cmp -s $(BUILD)/mde_partition/synth.stamp $(SPARE_BUILD)/mde_partition/synth.stamp || \
-	    cp -p $(BUILD)/mde_partition/synth.stamp $(BUILD)/mde_partition/synth.v $(SPARE_BUILD)/mde_partition/
 	$(SPARE_MAKE) LEVEL=mde_partition $(SPARE_TARGETS)
 
 # SPARE_TARGETS names what each spare level builds, its final database
@@ -751,10 +753,6 @@ spare-partition: spare-links
 # check at the top, with the spare partition built first.
 spare-top: spare-links eco-top
 	$(SPARE_MAKE) LEVEL=mde_partition final views
-	@cmp -s $(BUILD)/mde_partition/synth.stamp $(SPARE_BUILD)/mde_partition/synth.stamp || \
-	    cp -p $(BUILD)/mde_partition/synth.stamp $(BUILD)/mde_partition/synth.v $(SPARE_BUILD)/mde_partition/
-	@cmp -s $(ECO_BUILD)/mde_top/synth.stamp $(SPARE_BUILD)/mde_top/synth.stamp || \
-	    cp -p $(ECO_BUILD)/mde_top/synth.stamp $(ECO_BUILD)/mde_top/synth.v $(SPARE_BUILD)/mde_top/
 	$(SPARE_MAKE) LEVEL=mde_top $(SPARE_TOP_SOURCES) $(SPARE_TARGETS)
 
 # Pictures of the spare cells over the start's cells, the whole partition

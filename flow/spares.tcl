@@ -327,14 +327,16 @@ foreach site $sites {
 }
 
 # ----------------------------------------------------------------------------
-# Places of the scan flops
+# Places of the group cells
 # ----------------------------------------------------------------------------
 
 # A flop with its padding needs 27 free sites in a row, which are rare in
-# the dense lanes of the pin channels. Each flop gets the nearest such gap
-# to its group ahead of the legalizer, which would otherwise leave it in
-# the first gap it finds, up to 50 um away. The search looks 11 um up and
-# down and 8 um aside first, then twice and four times as far.
+# the dense lanes of the pin channels. Each cell, the widest first, gets
+# the nearest free gap to its group's grid point ahead of the legalizer,
+# which would otherwise leave a flop in the first gap it finds, up to
+# 50 um away, and push a whole group some 5 um aside in a dense corner.
+# The search looks 11 um up and down and 8 um aside first, then twice and
+# four times as far.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_x0     [$core xMin]
 set row_y0     [$core yMin]
@@ -395,7 +397,7 @@ set group 0
 foreach site $sites {
     lassign $site centre_x centre_y
     foreach inst $spares {
-        if {![string match [format "spare_g%02d_sdfh*" $group] [$inst getName]]} {
+        if {![string match [format "spare_g%02d_*" $group] [$inst getName]]} {
             continue
         }
         set width [[$inst getMaster] getWidth]

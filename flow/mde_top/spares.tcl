@@ -8,8 +8,8 @@
 # in x and in y, and a logic cell may lie at most the pitch plus the
 # allowance from the centre of its nearest group, measured along x plus
 # along y.
-set spare_pitch       20.0
-set spare_allowance   2.5
+set spare_pitch       19.0
+set spare_allowance   6.0
 
 # Groups keep off every SRAM and its halo, and off the strip along its pin
 # edge where the hold buffers of its inputs stand.
