@@ -245,3 +245,53 @@ listed below.
      - Either value until the first access acknowledged after the reset,
        then the value that a read of ETHRESH shows (interface 7.4).
      - bench run reset_reg of the patched bench
+
+5. Review of the release 1.2 spare cells
+========================================
+
+The plans of releases 1.2 (spare cells on both levels, specification,
+section 13) and 1.3 (a metal-only fix on them) were reviewed together in
+the same way before either was carried out. The cases of release 1.2 are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-2
+     - Sign-off counts every cell with a clock pin as a clock sink, so a
+       spare flop with its clock tied low still stands as an added sink
+       in the frozen clock tree, and both spare levels fail the frozen
+       comparison although no cell of the tree changes.
+     - medium
+     - The spare flops (``spare_*``) stand under the frozen exceptions
+       of both spare configurations, with that reason.
+     - sign-off of both spare levels (frozen)
+   * - SP-3
+     - The floorplan check fails every spare flop as a scan flop on no
+       chain, while the specification put every partition flop on a
+       chain. Judged on a routed DEF its utilization reads about 67.5%,
+       and it passes a spare buffer or inverter in a channel as a
+       repeater.
+     - medium
+     - The scan sections and the floorplan check count tied ``spare_*``
+       flops apart. Utilization is judged on the floorplan DEF of
+       release 1.0. The spare report checks each spare's place by its
+       name.
+     - floorplan check and spare report, each seen failing on a bad DEF
+   * - SP-4
+     - With the SRAM pin channels closed to spares, groups stand 56 um
+       apart above the SRAM row of the partition, and 2,491 cells lie
+       over 25 um from any allowed place (worst 28.2 um), so the spare
+       report fails on the intact layout.
+     - medium
+     - Groups stand in the pin channels, outside the hold-buffer strips
+       along the SRAM pin edges. The distance is measured from logic
+       cells other than repeaters, with a bound derived from the grid
+       pitch.
+     - spare report on both levels

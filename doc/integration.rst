@@ -226,9 +226,11 @@ them from the signed-off databases of both levels into
 ``build/handoff/RELEASE``, checks them, and lists each file with its
 size, its SHA-256, the release and the commit it was built from in
 ``MANIFEST``. The commit is marked dirty when the tree held uncommitted
-changes. ``RELEASE`` is 1.1 by default, the ECO top of section 11, and
-``make handoff RELEASE=1.0`` builds the views of release 1.0 from the
-same checkout. The partition's views are the same in both.
+changes. ``RELEASE`` is 1.2 by default, both levels with the spare cells
+of section 12. ``make handoff RELEASE=1.1`` builds the views of the ECO
+top of section 11 and ``make handoff RELEASE=1.0`` those of release 1.0,
+from the same checkout. Releases 1.0 and 1.1 share the partition's
+views.
 
 +--------------------------------------+----------------------------------------------+
 | file                                 | contents and how it is made                  |
@@ -335,4 +337,50 @@ that differ from release 1.0 are listed below.
 |                              | (r050)                | (r051)                |
 +------------------------------+-----------------------+-----------------------+
 | power of the block           | 323.7 mW (r049)       | 323.8 mW (r051)       |
++------------------------------+-----------------------+-----------------------+
+
+12. Release 1.2
+===============
+
+Release 1.2 adds groups of spare cells to both levels, so that a logic fix
+found after the base layers are made can be done by a change of the metal
+layers alone. The function, ports, pins, outline, pin order, abstracts
+and clock tree are those of release 1.1, and every cell of release 1.1
+stands where it stood. The chip's floorplan needs no change.
+
+Each group holds two scan flops, two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, an AO22, an XOR2, a BUFx4, a BUFx2 for hold and its own
+TIEHI and TIELO, all RVT. The groups lie on a grid of at most 19 um over
+the whole core of each partition and over the top region of the top,
+never in the channels or the corridor, and no logic cell lies more than
+25 um from a group. Their instance names begin with ``spare_``. Every
+spare input is tied and every output open, and the spare flops' clocks
+are tied low, so the spares change neither the function, the scan chains
+nor the clock tree. Placement, count and hookup are given in the
+Johor-MDE Specification, section 13.
+
+The chip-level team can ask for a metal fix of the block on these spares.
+It rewires spares only, adds, removes, moves or resizes no cell, and
+leaves the base layers of release 1.2 as they are. The figures of
+release 1.2 that differ from release 1.1 are listed below.
+
++------------------------------+-----------------------+-----------------------+
+| figure                       | release 1.1           | release 1.2           |
++==============================+=======================+=======================+
+| spare groups and cells,      | none                  | 43 groups, 688 cells  |
+| partition                    |                       | (1.36%)               |
++------------------------------+-----------------------+-----------------------+
+| spare groups and cells, top  | none                  | 37 groups, 592 cells  |
+|                              |                       | (1.63%)               |
++------------------------------+-----------------------+-----------------------+
+| setup at SS, hold at FF,     | +15.4 ps, +8.8 ps     | SETUP_P_12            |
+| partition                    |                       |                       |
++------------------------------+-----------------------+-----------------------+
+| setup at SS, hold at FF, top | +12.0 ps, +10.0 ps    | SETUP_T_12            |
+|                              | (r051)                |                       |
++------------------------------+-----------------------+-----------------------+
+| insertion and skew at SS     | 613.8 ps, 71.3 ps     | FLAT_12               |
+|                              | (r051)                |                       |
++------------------------------+-----------------------+-----------------------+
+| power of the block           | 323.8 mW (r051)       | POWER_12              |
 +------------------------------+-----------------------+-----------------------+

@@ -885,6 +885,11 @@ synchronous throughout, because no ASAP7 scan flop has an asynchronous
 reset. The chains are stitched in the layout flow by placement location,
 and every scan input is tied low until then.
 
+From release 1.2 each level also holds spare scan flops (section 13),
+named ``spare_*``, whose D, SI, SE and clock are tied low. They stand on
+no chain until a metal fix takes them, and the floorplan check counts
+them apart from the flops that must be on a chain.
+
 8.2 Chains
 ----------
 
@@ -904,7 +909,8 @@ The engine has 20 chains. They are listed below.
 +---------------+-----------------------+-------------+-----------------------+
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]`` of the
-top. The partition chains carry nothing but the partition's flops. No
+top. The partition chains carry nothing but the partition's flops, every
+one of them but the tied spare flops of release 1.2. No
 chain mixes clock domains, and no chain ends on the first stage of a
 synchronizer. A partition holds 7,201 flops (run r007), so its chains are
 about 1,800 flops long.
@@ -1937,3 +1943,138 @@ none, and the start is the database with its fill. The goals are at most
 The project's checks of 11.5 run on the ECO top as on the 1.0 top, and
 ``make signoff`` runs them after both 1.0 levels. The static drop of the
 partition and of the ECO top are added per rail as for release 1.0.
+
+13. Release 1.2 spare cells
+===========================
+
+13.1 Purpose
+------------
+
+Release 1.2 adds groups of spare cells to the released layouts of both
+levels, so that a logic fix found after the base layers are made can be
+done in metal only. The function, the RTL, the constraints and every cell
+of releases 1.0 (partition) and 1.1 (top) stay as released. The groups are
+added as an all-layer ECO on each level's routed database.
+
+13.2 Group composition
+----------------------
+
+Every group holds the 16 cells listed below, all RVT. RVT keeps the
+leakage of cells that idle for the life of the part low, and the fixes
+that spares serve are short control paths with slack. SLVT is never
+used. The composition follows the fixes that a metal change of this
+design needs: a sticky status flag or a pipeline flop, a term of a
+read-data multiplexer, an enable or clear term, a long wire and a hold
+repair.
+
++---------+---------+-----------------------+----------------------------------------------------+
+| role    | count   | master                | serves                                             |
++=========+=========+=======================+====================================================+
+| sdfh    | 2       | SDFHx1_ASAP7_75t_R    | a sticky flag or pipeline flop; the chains' scan   |
+|         |         |                       | flop, so a used spare can be stitched in; two,     |
+|         |         |                       | since SDFH has only an inverted output             |
++---------+---------+-----------------------+----------------------------------------------------+
+| inv     | 2       | INVx1_ASAP7_75t_R     | the flop's inverted output, a polarity change      |
++---------+---------+-----------------------+----------------------------------------------------+
+| nand    | 2       | NAND2x1_ASAP7_75t_R   | enable terms, a two-input AND with an inverter     |
++---------+---------+-----------------------+----------------------------------------------------+
+| nor     | 2       | NOR2x1_ASAP7_75t_R    | clear terms, a two-input OR with an inverter       |
++---------+---------+-----------------------+----------------------------------------------------+
+| aoi21   | 1       | AOI21x1_ASAP7_75t_R   | set-or-hold of a sticky bit                        |
++---------+---------+-----------------------+----------------------------------------------------+
+| oai21   | 1       | OAI21x1_ASAP7_75t_R   | hold-and-not-clear of a sticky bit                 |
++---------+---------+-----------------------+----------------------------------------------------+
+| ao22    | 1       | AO22x1_ASAP7_75t_R    | one more term of a read-data multiplexer           |
++---------+---------+-----------------------+----------------------------------------------------+
+| xor     | 1       | XOR2x1_ASAP7_75t_R    | a compare or a controlled inversion                |
++---------+---------+-----------------------+----------------------------------------------------+
+| buf     | 1       | BUFx4_ASAP7_75t_R     | a repeater for a wire of 25 um or more             |
++---------+---------+-----------------------+----------------------------------------------------+
+| delay   | 1       | BUFx2_ASAP7_75t_R     | a hold delay; the buffer that the flow's own hold  |
+|         |         |                       | repair uses                                        |
++---------+---------+-----------------------+----------------------------------------------------+
+| tiehi   | 1       | TIEHIx1_ASAP7_75t_R   | the group's logic 1                                |
++---------+---------+-----------------------+----------------------------------------------------+
+| tielo   | 1       | TIELOx1_ASAP7_75t_R   | the group's logic 0                                |
++---------+---------+-----------------------+----------------------------------------------------+
+
+The scan flop and the AO22 have five signal pins, so they carry the
+padding of rule R1 like every other such cell.
+
+13.3 Grid and placement
+-----------------------
+
+The groups stand on a regular grid over the area where the level's own
+logic stands: the whole core of the partition, and the top region of the
+top, between the channels beside partitions 1 and 2 and below their north
+edges. Channels and corridor hold repeaters and clock buffers only (6.3),
+so no spare stands there. The grid divides the area into equal steps of
+at most 19 um in x and in y, with a grid point at the centre of each
+step. Every SRAM with its 1.08 um halo, and the strip of 3.24 um along
+its pin edge where the hold buffers of its inputs stand, is kept free.
+A grid point that falls there moves to the nearest place where a group's
+block fits, within one pitch, and is dropped if it lands within half a
+pitch of a group already taken. The pin channels between SRAM columns
+therefore carry one column of groups each. At the top, the register
+port's status and read-data logic and the combiner's verdict and status
+logic each get a group of their own unless one already stands near.
+
+Each cell of a group, the widest first, is put in the nearest free gap to
+its grid point that holds it with two sites to spare on each side, and
+the legalizer then places every spare with every start cell locked. The
+start cells neither move nor change.
+
+The distance from a logic cell to its nearest group is measured along x
+plus along y, from the centre of the cell to the centre of the group
+(the mean of the centres of its 16 cells). Logic cells are the level's
+placed standard cells other than spares, taps, fill, buffers, inverters
+and tie cells. The bound is 25 um: the 19 um pitch, whose grid points lie
+at most half a step from any point in x and in y, plus 6 um for the shift
+of a group by the legalizer in the densest corners.
+
+13.4 Hookup
+-----------
+
+Every spare input is on its group's tie cells, and every spare output
+other than the ties' is unconnected. Inputs are tied to the value at
+which their gate passes its other inputs, so that a fix can take one
+input and leave the others tied: both NAND inputs, the AND inputs of the
+AOI21 and the OR-gated input of the OAI21 go high, the rest low. The scan
+flops' D, SI, SE and clock are tied low. A tied clock leaves the clock
+tree exactly as released, with no added load on a leaf net, so insertion
+delay and skew do not change. A fix clocks the flops it takes from the
+nearest ungated leaf net of ``clk``. The tied flops are off the scan
+chains, so the chain lengths do not change (8.2). Every spare is marked
+``dont_touch`` and has an instance name of the form ``spare_gNN_ROLE``
+(``spare_g07_sdfh1``), by which scripts find it. The tie nets are named
+``spare_gNN_low`` and ``spare_gNN_high``.
+
+13.5 Metal fixes
+----------------
+
+A metal fix takes spares by rewiring only. Spare inputs come off their tie
+nets and onto the logic, outputs are connected, and no cell is added,
+removed, moved or resized, so the base layers stay as they are. A used
+spare flop is clocked from the nearest ungated leaf net of ``clk`` and
+stitched into the nearest of the top's chains 16 to 18, or of the
+partition's own chains. The fix is routed on the level's signal layers
+(6.6), off the reserved M7 tracks.
+
+13.6 Stages
+-----------
+
+The spare stages start from each level's routed database before fill:
+the partition's route stage of release 1.0, and the ECO top's route stage
+of release 1.1. The final stage of both levels adds nothing but fill,
+extraction, netlist and views, so these starts hold every cell of the
+released levels but the fill (``scripts/start_check.py``, which fails on
+a start that lacks or moves a cell). ``spares`` (flow/spares.tcl) adds the
+groups and ties, and ``spares_route`` (flow/spares_route.tcl) routes the
+tie nets, the only new nets, with the wires of every other net in place.
+The usual final stage follows. The spare top is placed, timed and merged
+with the spare partition's views and GDS. Its abstract is the same as
+that of release 1.0.
+
+``make spare-partition`` and ``make spare-top`` build the levels into
+``build/spares``, with the synthesized netlists of the released levels
+linked in. The builds of releases 1.0 and 1.1 stay as they are.
