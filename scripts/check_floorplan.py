@@ -34,6 +34,9 @@ PARTITION_ORIENT = {"u_partition_0": "FN", "u_partition_1": "FN",
 REPEATERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 NOT_COUNTED = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 SCAN_FLOP = re.compile(r"^SDF")
+TIE_CELL = re.compile(r"^TIE")
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 
 # First match wins. Partition edges are in its own coordinates.
@@ -65,19 +68,32 @@ MAKE_SETTING = re.compile(r"^\s*(?:export\s+)?([A-Za-z_]\w*)\s*(\?=|:=|=)\s*(.*?
 TCL_SETTING = re.compile(r"^\s*set\s+(?:::env\()?([A-Za-z_]\w*)\)?\s+(.*?)\s*$")
 
 
-def read_settings(paths):
+def read_settings(paths, unparsed=None):
     settings = {}
     for path in paths:
         with open(path) as handle:
-            for line in handle:
+            lines = enumerate(handle, 1)
+            for number, line in lines:
                 line = line.split("#", 1)[0]
                 match = TCL_SETTING.match(line)
                 if match:
-                    settings[match.group(1)] = match.group(2).strip("{}\"' ")
+                    name, value = match.groups()
+                    # A braced value runs on until its braces balance
+                    while value.count("{") > value.count("}"):
+                        extra = next(lines, None)
+                        if extra is None:
+                            raise ParseError(f"{path}:{number}: braces of {name} never close")
+                        value += "\n" + extra[1].split("#", 1)[0].rstrip()
+                    if "\n" in value:
+                        settings[name] = value.strip()[1:-1]
+                    else:
+                        settings[name] = value.strip("{}\"' ")
                     continue
                 match = MAKE_SETTING.match(line)
                 if match and not (match.group(2) == "?=" and match.group(1) in settings):
                     settings[match.group(1)] = match.group(3).strip("{}\"' ")
+                elif not match and line.strip() and unparsed is not None:
+                    unparsed.append(f"{path}:{number}: {line.strip()}")
     return settings
 
 
@@ -434,6 +450,16 @@ class ScanTracer:
                 net = self.netlist.pin_net.get((owner, out_pin))
         return chain, None
 
+    def tied_spare(self, component):
+        """A spare flop with its inputs on tie cells and QN open."""
+        pin_net = self.netlist.pin_net
+        for pin in SPARE_TIED_PINS:
+            driver = self.drivers.get(pin_net.get((component.name, pin)))
+            if driver is None or driver[0] == "PIN" or not TIE_CELL.search(self.master(driver[0])):
+                return False
+        net = pin_net.get((component.name, "QN"))
+        return net is None or len(self.design.nets[net].connections) == 1
+
 
 def check_scan(design, level, rules):
     expected = SCAN_CHAINS[level]
@@ -482,12 +508,17 @@ def check_scan(design, level, rules):
         if sorted(map(str, top_domains)) != ["clk", "clk", "clk", "clk_reg"]:
             result.breach(f"top chains by domain {sorted(map(str, top_domains))}, "
                           f"stated three clk and one clk_reg")
-    missing = [c.name for c in scan_flops if c.name not in on_chain]
+    off_chain = [c for c in scan_flops if c.name not in on_chain]
+    spares = {c.name for c in off_chain if c.name.startswith(SPARE_PREFIX) and tracer.tied_spare(c)}
+    missing = [c.name for c in off_chain if c.name not in spares]
     if missing:
         result.breach(f"{len(missing)} scan flops on no chain, e.g. {missing[0]}")
     if plain_flops:
         result.breach(f"{len(plain_flops)} flops without scan, e.g. {plain_flops[0].name}")
     result.notes.append(f"{len(chains)} chains, {len(on_chain)} flops on them")
+    if spares:
+        result.notes.append(f"{len(spares)} spare flops off the chains, their D, SI, SE and "
+                            f"CLK tied and QN open")
     return result
 
 
