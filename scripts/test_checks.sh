@@ -176,6 +176,86 @@ expect "floorplan top mixed chain" 1 "F-keepout PASS F-scan FAIL" -- \
     floorplan "${top[@]}" --def "$cases/fp_top_mixed.def"
 
 # ----------------------------------------------------------------------------
+# Spare-cell groups
+# ----------------------------------------------------------------------------
+
+spare_report() { python3 "$root/scripts/spare_report.py" "$@"; }
+spare_case() { python3 "$root/tests/cases/spares/make_case.py" "$@"; }
+spare_settings=(--settings "$root/flow/mde_partition/spares.tcl")
+
+expect "spare report without groups" 1 "S-groups FAIL S-distance NOT JUDGED" -- \
+    spare_report --level partition --lef "$cases/rules_ram.lef" "${spare_settings[@]}" \
+    --def "$cases/fp_partition_good.def"
+expect "spare report missing DEF" 1 "" -- \
+    spare_report --level partition "${spare_settings[@]}" --def "$scratch/none.def"
+{ cat "$root/flow/mde_partition/spares.tcl"; echo "spare_pitch 20.0"; } > "$scratch/spares_unparsed.tcl"
+expect "spare report unparsed setting" 1 "" -- \
+    spare_report --level partition --lef "$cases/rules_ram.lef" \
+    --settings "$scratch/spares_unparsed.tcl" --def "$cases/fp_partition_good.def"
+
+# The layouts of the spare stage, cut into faulty copies here. Absent
+# inputs fail their cases by name rather than skip them.
+build=${BUILD:-$root/build}
+spare_lef=$build/spares/mde_partition/views/mde_partition.lef
+for level in partition top; do
+    def=$build/spares/mde_$level/final.def
+    if [ "$level" = partition ]; then
+        inputs=("$def" "$build/mde_partition/floorplan.def")
+        spare=(--level partition "${spare_settings[@]}")
+        plan=(--level partition --floorplan-def "$build/mde_partition/floorplan.def")
+        move="a hold-buffer strip"
+    else
+        inputs=("$def" "$spare_lef" "$build/mde_top/floorplan.def")
+        spare=(--level top --lef "$spare_lef" --settings "$root/flow/mde_top/spares.tcl"
+               --settings "$root/flow/mde_top/place.tcl")
+        plan=(--level top --floorplan-def "$build/mde_top/floorplan.def" --lef "$spare_lef")
+        move="channel 0-1"
+    fi
+    for stage in floorplan grid place; do
+        plan+=(--settings "$root/flow/mde_$level/$stage.tcl")
+    done
+    absent=""
+    for file in "${inputs[@]}"; do
+        [ -f "$file" ] || absent="$absent ${file#$root/}"
+    done
+    if [ -n "$absent" ]; then
+        fail "spare cases of the $level: missing$absent, so none of them ran"
+        continue
+    fi
+
+    expect "spare report $level good" 0 "S-groups PASS S-place PASS S-distance PASS S-ties PASS" -- \
+        spare_report "${spare[@]}" --def "$def"
+    expect "floorplan $level spares" 0 "F-keepout PASS F-scan PASS" -- \
+        floorplan "${plan[@]}" --def "$def"
+    for case in group move; do
+        if ! spare_case $case "${spare[@]}" --def "$def" --out "$scratch/spare_$level.def" \
+            > "$scratch/spare_case.log" 2>&1; then
+            fail "spare report $level $case: the case was not made"
+            sed 's/^/      /' "$scratch/spare_case.log"
+            continue
+        fi
+        if [ $case = group ]; then
+            expect "spare report $level without one group" 1 "S-groups PASS S-distance FAIL" -- \
+                spare_report "${spare[@]}" --def "$scratch/spare_$level.def"
+        else
+            expect "spare report $level spare in $move" 1 "S-place FAIL" -- \
+                spare_report "${spare[@]}" --def "$scratch/spare_$level.def"
+        fi
+    done
+    if [ "$level" = partition ]; then
+        if spare_case scan-input "${spare[@]}" --def "$def" --out "$scratch/spare_$level.def" \
+            > "$scratch/spare_case.log" 2>&1; then
+            expect "floorplan partition spare flop SI untied" 1 "F-util PASS F-scan FAIL" -- \
+                floorplan "${plan[@]}" --def "$scratch/spare_$level.def"
+        else
+            fail "floorplan partition spare flop SI untied: the case was not made"
+            sed 's/^/      /' "$scratch/spare_case.log"
+        fi
+    fi
+    rm -f "$scratch/spare_$level.def"
+done
+
+# ----------------------------------------------------------------------------
 # Static drop of both levels
 # ----------------------------------------------------------------------------
 
