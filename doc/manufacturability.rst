@@ -224,7 +224,9 @@ The items are listed below.
 |              |           | 16 run through the partitions (4 each, nothing   |
 |              |           | else on them), 3 hold top flops on ``clk`` and 1 |
 |              |           | top flops on ``clk_reg``; no chain mixes clock   |
-|              |           | domains; every flop is a scan flop on a chain    |
+|              |           | domains; every flop is a scan flop on a chain,   |
+|              |           | but for ``spare_*`` flops whose D, SI, SE and    |
+|              |           | CLK are on tie cells and whose QN is open        |
 +--------------+-----------+--------------------------------------------------+
 
 Chains are traced through the netlist from each ``scan_in`` port over

@@ -1756,8 +1756,13 @@ measure. Those that exist are listed below.
 |                           | (Johor-MDE Manufacturability Rules, section 3.1)   |
 +---------------------------+----------------------------------------------------+
 | floorplan check           | utilization, outline, partition placement, pin     |
-|                           | edges, SRAMs, keep-outs, layers and chains         |
+|                           | edges, SRAMs, keep-outs, layers and chains, with   |
+|                           | tied spare flops counted apart from the chains     |
 |                           | (Johor-MDE Manufacturability Rules, section 3.2)   |
++---------------------------+----------------------------------------------------+
+| spare report              | spare-cell groups of a placed or routed level      |
+|                           | against the spare settings of that level           |
+|                           | (``scripts/spare_report.py``), as listed below     |
 +---------------------------+----------------------------------------------------+
 | four-state reset check    | no control output unknown after both resets and    |
 |                           | traffic on every port, on the RTL or on the        |
@@ -1784,8 +1789,61 @@ measure. Those that exist are listed below.
 |                           | (``make gatecheck``)                               |
 +---------------------------+----------------------------------------------------+
 
-Both layout checks are tested on good and bad cases of their own by
-``scripts/test_checks.sh``. Each of the other checks was seen to fail on a
+The spare report reads a level's DEF and the settings of its spare
+stage (``spares.tcl``, and at the top ``place.tcl`` for the fence). A
+spare instance is named ``spare_gNN_ROLEK`` after its group, its role in
+``spare_cells`` and, where the role has more than one cell, its index.
+The report exits 1 with ``SPARES FAIL`` on any breach, and also when an
+input is missing, a settings line does not parse or the DEF holds no
+group. Otherwise it ends with ``SPARES PASS``. Its items are listed below.
+
++------------+--------------------------------------------------------------+
+| item       | target                                                       |
++============+==============================================================+
+| S-groups   | at least one group, and every group holds exactly the roles, |
+|            | counts and masters of ``spare_cells``, all placed            |
++------------+--------------------------------------------------------------+
+| S-count    | spares below 2% of the placed standard cells, which exclude  |
+|            | taps, fillers, end caps and the spares themselves            |
++------------+--------------------------------------------------------------+
+| S-place    | every spare on the rows and clear of each SRAM keep-out (the |
+|            | SRAM grown by ``spare_macro_halo``) and hold-buffer strip    |
+|            | (``spare_hold_strip`` outward from the pin edge, over the    |
+|            | SRAM's height grown by the halo). At the top every spare     |
+|            | also lies in the top region, between ``fence_inset`` east    |
+|            | of ``u_partition_1`` and west of ``u_partition_2``, from the |
+|            | core's bottom to the north edge of ``u_partition_1``         |
++------------+--------------------------------------------------------------+
+| S-distance | every logic cell within ``spare_pitch`` plus                 |
+|            | ``spare_allowance`` (22.5 um), Manhattan, of the centre of   |
+|            | its nearest group, the mean of its cells' centres            |
++------------+--------------------------------------------------------------+
+| S-near     | top only: the centre of the cells of each ``spare_near``     |
+|            | entry within ``spare_near_bound`` of a group centre          |
++------------+--------------------------------------------------------------+
+| S-ties     | every spare input on a tie net of its own group, the scan    |
+|            | flops' D, SI, SE and CLK on its TIELO net, every other       |
+|            | output open, and no tie net reaching outside the group       |
++------------+--------------------------------------------------------------+
+
+A logic cell is a placed standard cell that is neither a spare, a tap, a
+filler nor an end cap, and whose master is no buffer, inverter, hold
+buffer or tie cell. The pin edge of an SRAM is its west edge at N and its
+east edge at FN, as the kit LEFs place every signal pin on the west edge
+of the unflipped macro. The report checks this against the placed pin
+shapes. Gaps in the group numbers are noted, and are no breach.
+
+The floorplan check passes a scan flop off the chains only when it is
+named ``spare_*``, its D, SI, SE and CLK are driven by tie cells and its
+QN is open. Such flops are reported as spare flops off the chains.
+
+Both layout checks and the spare report are tested on good and bad cases
+of their own by ``scripts/test_checks.sh``. The spare cases are cut at
+test time from the spare stage's routed DEF of each level: one group
+taken out, one spare moved into a hold-buffer strip of the partition or
+into the channel between partitions 0 and 1, and, for the floorplan
+check, one spare flop with its SI taken off its tie net. A missing spare
+DEF fails those cases. Each of the other checks was seen to fail on a
 planted fault (run record r027, and run r045 for the clock-gate run).
 
 12. Release 1.1 ECO
