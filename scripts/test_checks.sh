@@ -255,6 +255,22 @@ for level in partition top; do
     rm -f "$scratch/spare_$level.def"
 done
 
+# Start of the spare partition against its released level, and a copy of
+# the start with one cell shifted by a site
+start_def=$build/mde_partition/route.def
+released_def=$build/mde_partition/final.def
+if [ -f "$start_def" ] && [ -f "$released_def" ]; then
+    expect "start check good" 0 "" -- \
+        python3 "$root/scripts/start_check.py" --start "$start_def" --released "$released_def"
+    awk 'moved == 0 && /^ *- .* \+ PLACED \( [0-9]+ / { sub(/\( [0-9]+ /, "( 0 "); moved = 1 } { print }' \
+        "$start_def" > "$scratch/start_moved.def"
+    expect "start check moved cell" 1 "" -- \
+        python3 "$root/scripts/start_check.py" --start "$scratch/start_moved.def" --released "$released_def"
+    rm -f "$scratch/start_moved.def"
+else
+    fail "start check: $start_def or $released_def is missing, so neither case ran"
+fi
+
 # ----------------------------------------------------------------------------
 # Static drop of both levels
 # ----------------------------------------------------------------------------
