@@ -55,5 +55,5 @@ r050,2026-12-23,48ea175,mde_top_eco,final (routed ECO of release 1.1; sign-off P
 r051a,2026-12-23,5043f7a,mde_partition,final (routed; release 1.1; sign-off PASS),15.1,0.0,8.9,0,0,7504.7,50771
 r051b,2026-12-23,5043f7a,mde_top,final (routed; ECO; release 1.0 rebuilt in release 1.1; sign-off PASS),14.6,0.0,10.1,0,0,5505.1,35774
 r051c,2026-12-23,5043f7a,mde_top_eco,final (routed ECO of release 1.1; sign-off PASS),13.9,0.0,10.0,0,0,5587.2,36418
-r052a,2026-12-23,387301d,mde_partition_spares,final (spare cells on the routed 1.0 partition; release 1.2; sign-off PASS),15.1,0.0,8.9,0,0,7575.5,51347
-r052b,2026-12-23,387301d,mde_top_spares,final (spare cells on the routed 1.1 ECO top; release 1.2; sign-off PASS),14.2,0.0,10.0,0,0,5660.0,37010
+r052a,2026-12-23,e957b6f,mde_partition_spares,final (spare cells on the routed 1.0 partition; release 1.2; sign-off PASS),15.0,0.0,8.9,0,0,7589.3,51459
+r052b,2026-12-23,e957b6f,mde_top_spares,final (spare cells on the routed 1.1 ECO top; release 1.2; sign-off PASS),13.9,0.0,10.0,0,0,5660.0,37010

@@ -19,18 +19,18 @@ mde_partition_spares,bench_cycles,11584
 mde_partition_spares,bench_cycles_per_candidate,96
 mde_partition_spares,bench_drain_cycles,446
 mde_partition_spares,bench_fill_cycles,1378
-mde_partition_spares,cell_area_um2,7575.53
+mde_partition_spares,cell_area_um2,7589.31
 mde_partition_spares,core_area_um2,18136.4
 mde_partition_spares,die_area_um2,18727.7
 mde_partition_spares,excepted_endpoints,0
 mde_partition_spares,exceptions,1
-mde_partition_spares,hold_slack_ns,0.008907
+mde_partition_spares,hold_slack_ns,0.008867
 mde_partition_spares,period_ns,0.709
-mde_partition_spares,power_mw,67.8121
-mde_partition_spares,setup_slack_ns,0.015334
+mde_partition_spares,power_mw,67.8133
+mde_partition_spares,setup_slack_ns,0.015286
 mde_partition_spares,synth_cells,42580
 mde_partition_spares,timed_endpoints,31014
-mde_partition_spares,wire_length_um,360683
+mde_partition_spares,wire_length_um,361050
 mde_top,bench_cycles,11584
 mde_top,bench_cycles_per_candidate,96
 mde_top,bench_drain_cycles,446
@@ -74,11 +74,11 @@ mde_top_spares,core_area_um2,104876
 mde_top_spares,die_area_um2,105879
 mde_top_spares,excepted_endpoints,1600
 mde_top_spares,exceptions,7
-mde_top_spares,hold_slack_ns,0.010001
+mde_top_spares,hold_slack_ns,0.010005
 mde_top_spares,max_delays_ns,0.709
 mde_top_spares,period_ns,0.709
-mde_top_spares,power_mw,323.834
-mde_top_spares,setup_slack_ns,0.012101
+mde_top_spares,power_mw,323.839
+mde_top_spares,setup_slack_ns,0.013731
 mde_top_spares,synth_cells,20662
 mde_top_spares,timed_endpoints,37506
-mde_top_spares,wire_length_um,408035
+mde_top_spares,wire_length_um,408180
