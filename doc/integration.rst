@@ -373,14 +373,14 @@ release 1.2 that differ from release 1.1 are listed below.
 | spare groups and cells, top  | none                  | 37 groups, 592 cells  |
 |                              |                       | (1.63%)               |
 +------------------------------+-----------------------+-----------------------+
-| setup at SS, hold at FF,     | +15.4 ps, +8.8 ps     | SETUP_P_12            |
+| setup at SS, hold at FF,     | +15.4 ps, +8.8 ps     | +15.3 ps, +8.9 ps     |
 | partition                    |                       |                       |
 +------------------------------+-----------------------+-----------------------+
-| setup at SS, hold at FF, top | +12.0 ps, +10.0 ps    | SETUP_T_12            |
+| setup at SS, hold at FF, top | +12.0 ps, +10.0 ps    | +13.7 ps, +10.0 ps    |
 |                              | (r051)                |                       |
 +------------------------------+-----------------------+-----------------------+
-| insertion and skew at SS     | 613.8 ps, 71.3 ps     | FLAT_12               |
+| insertion and skew at SS     | 613.8 ps, 71.3 ps     | 613.9 ps, 71.5 ps     |
 |                              | (r051)                |                       |
 +------------------------------+-----------------------+-----------------------+
-| power of the block           | 323.8 mW (r051)       | POWER_12              |
+| power of the block           | 323.8 mW (r051)       | 323.8 mW (r052)       |
 +------------------------------+-----------------------+-----------------------+

@@ -57,3 +57,5 @@ r051b,2026-12-23,5043f7a,mde_top,final (routed; ECO; release 1.0 rebuilt in rele
 r051c,2026-12-23,5043f7a,mde_top_eco,final (routed ECO of release 1.1; sign-off PASS),13.9,0.0,10.0,0,0,5587.2,36418
 r052a,2026-12-23,e957b6f,mde_partition_spares,final (spare cells on the routed 1.0 partition; release 1.2; sign-off PASS),15.0,0.0,8.9,0,0,7589.3,51459
 r052b,2026-12-23,e957b6f,mde_top_spares,final (spare cells on the routed 1.1 ECO top; release 1.2; sign-off PASS),13.9,0.0,10.0,0,0,5660.0,37010
+r053a,2026-12-23,66c6819,mde_partition_spares,final (clean build of release 1.2; sign-off PASS; flat check FAIL),15.0,0.0,8.9,0,0,7589.3,51459
+r053b,2026-12-23,66c6819,mde_top_spares,final (clean build of release 1.2; sign-off PASS; flat check FAIL),13.9,0.0,10.0,0,0,5660.0,37010
