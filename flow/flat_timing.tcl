@@ -124,8 +124,29 @@ foreach driver $listed_drivers {
         incr unread_ports
     }
 }
-set unannotated [expr {$unannotated - $unread_ports}]
+
+# An output that nothing reads, as on every spare cell, has no wire
+# either, and is counted apart in the same way.
+set open_outputs 0
+foreach driver $listed_drivers {
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        incr open_outputs
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net]
+    if {![llength $loads] && ![llength $ports]} {
+        incr open_outputs
+    }
+}
+set unannotated [expr {$unannotated - $unread_ports - $open_outputs}]
 figure unread_input_ports $unread_ports
+figure open_outputs $open_outputs
 figure unannotated_nets $unannotated
 figure partly_annotated_nets $partial
 if {$unannotated + $partial > 0} {

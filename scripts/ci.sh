@@ -186,7 +186,7 @@ for level in partition top; do
     step hold_spare_$level python3 scripts/report_value.py "$folder/reports/final_timing.rpt" hold_wns_ps --min 0
     step drc_spare_$level python3 scripts/report_value.py "$folder/reports/route_checks.rpt" router_markers --max 0
 done
-step flat_timing_spares gate flat_timing_spares -- make spare-top SPARE_TARGETS=flat
+step flat_timing_spares make spare-top SPARE_TARGETS=flat
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
