@@ -1849,7 +1849,10 @@ test time from the spare stage's routed DEF of each level: one group
 taken out, one spare moved into a hold-buffer strip of the partition or
 into the channel between partitions 0 and 1, and, for the floorplan
 check, one spare flop with its SI taken off its tie net. A missing spare
-DEF fails those cases. Each of the other checks was seen to fail on a
+DEF fails those cases. ``--cases fixed`` runs only the committed cases,
+which need no build, and ``--cases layouts`` only the cases cut from the
+built layouts; CI runs the first before any layout is built and the second
+after the spare stages. Each of the other checks was seen to fail on a
 planted fault (run record r027, and run r045 for the clock-gate run).
 
 12. Release 1.1 ECO

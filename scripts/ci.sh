@@ -48,7 +48,7 @@ gate() {
 # Own checks and the reference model
 # ----------------------------------------------------------------------------
 
-step check_tests bash scripts/test_checks.sh
+step check_tests bash scripts/test_checks.sh --cases fixed
 step model_tests python3 -m unittest discover -s model
 step reset_check make xcheck
 step clock_gates make gatecheck
@@ -154,6 +154,7 @@ step early_spare_partition signoff run signoff/mde_partition_spares.toml --early
     --out "$OUT/early_spare_partition" -j "$CORES"
 step early_spare_top signoff run signoff/mde_top_spares.toml --early "$ST/spares.def" \
     --out "$OUT/early_spare_top" -j "$CORES"
+step check_tests_layouts bash scripts/test_checks.sh --cases layouts
 step start_spare_partition python3 scripts/start_check.py --start "$P/route.def" --released "$P/final.def"
 step start_spare_top python3 scripts/start_check.py --start "$E/eco_route.def" --released "$E/final.def"
 step floorplan_spare_partition python3 scripts/check_floorplan.py --level partition \

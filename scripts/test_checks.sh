@@ -4,6 +4,18 @@
 # ============================================================================
 
 set -u
+# --cases fixed: only the committed cases, which need no build;
+# --cases layouts: only the cases cut from built layouts (the spare
+# levels and the start of the spare partition); all (default): both.
+selection=all
+if [ "${1:-}" = --cases ]; then
+    selection=${2:-}
+    shift 2
+fi
+case $selection in
+    all|fixed|layouts) ;;
+    *) echo "test_checks.sh: --cases wants fixed, layouts or all, not '$selection'"; exit 2 ;;
+esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/rules
 scratch=$(mktemp -d)
@@ -69,6 +81,7 @@ else
     exit 1
 fi
 
+if [ "$selection" != layouts ]; then
 # Committed cases match their generator
 mkdir -p "$scratch/cases"
 python3 "$cases/make_cases.py" "$scratch/cases"
@@ -175,6 +188,8 @@ expect "floorplan top corridor cell" 1 "F-pins PASS F-keepout FAIL" -- \
 expect "floorplan top mixed chain" 1 "F-keepout PASS F-scan FAIL" -- \
     floorplan "${top[@]}" --def "$cases/fp_top_mixed.def"
 
+fi  # fixed
+
 # ----------------------------------------------------------------------------
 # Spare-cell groups
 # ----------------------------------------------------------------------------
@@ -182,6 +197,8 @@ expect "floorplan top mixed chain" 1 "F-keepout PASS F-scan FAIL" -- \
 spare_report() { python3 "$root/scripts/spare_report.py" "$@"; }
 spare_case() { python3 "$root/tests/cases/spares/make_case.py" "$@"; }
 spare_settings=(--settings "$root/flow/mde_partition/spares.tcl")
+
+if [ "$selection" != layouts ]; then
 
 expect "spare report without groups" 1 "S-groups FAIL S-distance NOT JUDGED" -- \
     spare_report --level partition --lef "$cases/rules_ram.lef" "${spare_settings[@]}" \
@@ -192,7 +209,9 @@ expect "spare report missing DEF" 1 "" -- \
 expect "spare report unparsed setting" 1 "" -- \
     spare_report --level partition --lef "$cases/rules_ram.lef" \
     --settings "$scratch/spares_unparsed.tcl" --def "$cases/fp_partition_good.def"
+fi  # fixed
 
+if [ "$selection" != fixed ]; then
 # The layouts of the spare stage, cut into faulty copies here. Absent
 # inputs fail their cases by name rather than skip them.
 build=${BUILD:-$root/build}
@@ -270,7 +289,9 @@ if [ -f "$start_def" ] && [ -f "$released_def" ]; then
 else
     fail "start check: $start_def or $released_def is missing, so neither case ran"
 fi
+fi  # layouts
 
+if [ "$selection" != layouts ]; then
 # ----------------------------------------------------------------------------
 # Static drop of both levels
 # ----------------------------------------------------------------------------
@@ -317,6 +338,8 @@ handoff_timing() {
 expect "handoff views good" 0 "" -- handoff_timing view_ff
 expect "handoff fast view with slow delays" 1 "" -- handoff_timing view_ff_slow
 expect "handoff view missing" 2 "" -- handoff_timing absent
+
+fi  # fixed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
