@@ -724,7 +724,8 @@ eco-picture: $(ECO_PICTURE)
 # build/spares. The spare top is placed, timed and merged with the spare
 # partition's views and GDS. The synthesized netlists, their stamps and
 # stages are those of the released levels, linked in, since synthesis is
-# not run again.
+# not run again. The stages are copied, not linked: the equivalence
+# checker takes no hints through a symbolic link.
 SPARE_BUILD := $(BUILD)/spares
 SPARE_START_mde_partition := $(BUILD)/mde_partition/route.odb
 SPARE_START_mde_top       := $(ECO_BUILD)/mde_top/eco_route.odb
@@ -739,10 +740,15 @@ SPARE_TOP_SOURCES = TB_DIR=$(ECO_SOURCE)/tb RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*
 spare-links:
 	@mkdir -p $(SPARE_BUILD)/mde_partition $(SPARE_BUILD)/mde_top
 	@ln -sfn ../rules $(SPARE_BUILD)/rules
-	@for item in synth.stamp synth.v synth_stages; do \
+	@for item in synth.stamp synth.v; do \
 	    ln -sfn ../../mde_partition/$$item $(SPARE_BUILD)/mde_partition/$$item; \
 	    ln -sfn ../../eco/mde_top/$$item $(SPARE_BUILD)/mde_top/$$item; \
 	done
+	@for level in mde_partition mde_top; do \
+	    if [ -L $(SPARE_BUILD)/$$level/synth_stages ]; then rm -f $(SPARE_BUILD)/$$level/synth_stages; fi; \
+	done
+	@rsync -a --delete $(BUILD)/mde_partition/synth_stages/ $(SPARE_BUILD)/mde_partition/synth_stages/
+	@rsync -a --delete $(ECO_BUILD)/mde_top/synth_stages/ $(SPARE_BUILD)/mde_top/synth_stages/
 
 spare-partition: spare-links
 	$(MAKE) LEVEL=mde_partition final views

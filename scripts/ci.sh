@@ -188,6 +188,8 @@ for level in partition top; do
     step drc_spare_$level python3 scripts/report_value.py "$folder/reports/route_checks.rpt" router_markers --max 0
 done
 step flat_timing_spares make spare-top SPARE_TARGETS=flat
+step equivalence_spare_partition make spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
+step equivalence_spare_top make spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
