@@ -51,3 +51,9 @@ EQUIV_RUN = CPUS=$(CPUS) EQUIV_SOURCE=$(1) EQUIV_CLOCKS='$(EQUIV_CLOCKS_$(LEVEL)
 
 # Layout tool commands of the functional ECO
 ECO_HOOKS := tools/eco_hooks.tcl
+
+# Proof attempts of the mutant survivors: the simulator of the probes, one
+# thread each, since the attempts are pinned one to a core, and the
+# libraries that the equivalence check of a mutated copy maps to
+PROOF_SIM  = poppy sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps
+PROOF_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
