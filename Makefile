@@ -430,6 +430,23 @@ gatecheck:
 	if [ $$status -eq 0 ]; then echo "GATECHECK PASS"; else echo "GATECHECK FAIL"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Proof attempts of the mutant survivors
+# ----------------------------------------------------------------------------
+
+# Every attempt listed in tests/cases/proofs/attempts.tsv runs on its own
+# copy of the RTL under build/proofs, patched with its mutant, at most five
+# at once and each pinned to one core of CPUS. The target fails when an
+# attempt errs or its result differs from the one the specification states.
+# PROOF_ONLY names one attempt, or several separated by commas. Not in CI.
+PROOF_ONLY ?=
+
+.PHONY: proofs
+proofs: CPUS = 10-14
+proofs:
+	@PROOF_SIM='$(PROOF_SIM)' PROOF_LIBS='$(PROOF_LIBS)' taskset -c $(CPUS) python3 scripts/proof_attempts.py \
+	    --cpus $(CPUS) --build $(BUILD)/proofs $(if $(PROOF_ONLY),--only $(PROOF_ONLY))
+
+# ----------------------------------------------------------------------------
 # Reset check in four states
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,25 @@
+// ============================================================================
+// sram_boxes.sv    SRAM macros as boxes
+// ============================================================================
+
+(* blackbox *)
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+endmodule
+
+(* blackbox *)
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+endmodule
