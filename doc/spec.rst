@@ -1332,19 +1332,24 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | of 164 beats). Proof under E1 to E6 on the source      |
 |                |                              | banks and sequencer, k-induction at depth 6: passes in |
 |                |                              | 0.6 s; the half-cycle clocking is not modelled         |
-|                |                              | (argument).                                            |
+|                |                              | (argument). Rerun by                                   |
+|                |                              | ``make proofs PROOF_ONLY=part_0_14``, with probe       |
+|                |                              | part_0_14_probe.                                       |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition      | admit_same stuck at 1 in     | Listed. It needs a first beat with the same sequence   |
 | default, 90    | step_change                  | bit held in the port, which only a close token         |
 |                | (mde_candidate_sequencer.sv, | withdrawn and replaced by a candidate could give, and  |
 |                | line 143)                    | the interface (sections 1 and 4.4) forbids that.       |
 |                |                              | Probe: 0. Sequencer miter under E1 to E6, k-induction  |
-|                |                              | at depth 6: passes in 2.2 s.                           |
+|                |                              | at depth 6: passes in 2.2 s. Rerun by                  |
+|                |                              | ``make proofs PROOF_ONLY=part_0_90``, with probe       |
+|                |                              | part_0_90_probe.                                       |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition      | bit 4 of step_next stuck at  | Listed. A close token is never held in the port.       |
 | default, 96    | 0 in the close step          | Probe: 0. Invariant "never a held close" under E2 to   |
 |                | (mde_candidate_sequencer.sv, | E6: passes in 0.5 s; miter under E1 to E6: passes in   |
-|                | line 217)                    | 2.1 s.                                                 |
+|                | line 217)                    | 2.1 s. Rerun by ``make proofs`` as part_0_96_held and  |
+|                |                              | part_0_96, with probe part_0_96_probe.                 |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition      | 'first_go && !first_close'   | Listed. Reached 117,542 cycles; the candidate bank     |
 | default, 97    | stuck at 1 in step_same      | then moves early, but only at a first position with no |
@@ -1353,7 +1358,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | source_bank, which is equal whenever a beat enters the |
 |                |                              | pipe (1.5 s); under E1 to E6 equal at every event (2.1 |
 |                |                              | s). That the source and table outputs load only with a |
-|                |                              | beat or an event is argument.                          |
+|                |                              | beat or an event is argument. Rerun by ``make proofs`` |
+|                |                              | as part_0_97 and part_0_97_events, with probe          |
+|                |                              | part_0_97_probe.                                       |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition      | window accumulator and       | Clock-gate run.                                        |
 | default, 101   | distortion gate enables held |                                                        |
@@ -1368,7 +1375,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | (mde_best_compare.sv, line   | rejects, so traffic that reached it would fail the     |
 |                | 98)                          | frozen RTL too. Probe: 0. Best-compare miter assuming  |
 |                |                              | the assertions at lines 252 and 254, k-induction at    |
-|                |                              | depth 6: passes in 430 s.                              |
+|                |                              | depth 6: passes in 430 s. Rerun by                     |
+|                |                              | ``make proofs PROOF_ONLY=part_0_105``, with probe      |
+|                |                              | part_0_105_probe.                                      |
 +----------------+------------------------------+--------------------------------------------------------+
 | top default, 2 | '~first_admit' stuck at 1 in | Killed by pause: "stream 1 beat 1634 (CTU 5) of a      |
 |                | step_change of partition 1   | candidate not accepted at full rate". Partition seed   |
@@ -1389,7 +1398,10 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | line 193)                    | equiv_make, equiv_simple -seq 2, equiv_induct -seq 2   |
 |                |                              | and equiv_status -assert on mde_distortion_unit: 947   |
 |                |                              | of 947 equivalence cells proven in 0.8 s. With bit 10  |
-|                |                              | stuck instead, 27 stay unproven.                       |
+|                |                              | stuck instead, 27 stay unproven. Rerun by              |
+|                |                              | ``make proofs`` as part_1_17 and part_1_17_bit10, with |
+|                |                              | equivalence tool part_1_17_tool and                    |
+|                |                              | part_1_17_bit10_tool.                                  |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 1,   | read queue entry 12, bit 3   | Listed. The top reads each output slot as beats 0 to   |
 | 21             | stuck at 1                   | 95 in order, so entry 12 only holds beats 12, 28, 44,  |
@@ -1398,14 +1410,17 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | equiv_induct -seq 2 on the partition: undecided at 900 |
 |                |                              | s. At the partition's ports the differing case is      |
 |                |                              | legal, so the reason rests on the top's reads          |
-|                |                              | (argument).                                            |
+|                |                              | (argument). Rerun by                                   |
+|                |                              | ``make proofs PROOF_ONLY=part_1_21``, with probe       |
+|                |                              | part_1_21_probe and equivalence tool part_1_21_tool.   |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 1,   | backlog of the port register | Listed. The top holds each CTU verdict until the       |
 | 97             | 1, not 2, in room_next       | partition's previous output has been read out, so at   |
 |                | (mde_candidate_sequencer.sv, | most one output waits. Probe: output count never above |
 |                | line 80)                     | 1, condition reached 0 times. Miter with the output    |
 |                |                              | count at most 1: passes in 2.2 s; with at most 4 it    |
-|                |                              | fails.                                                 |
+|                |                              | fails. Rerun by ``make proofs`` as part_1_97 and       |
+|                |                              | part_1_97_four, with probe part_1_97_probe.            |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 2,   | front and distortion gate    | Clock-gate run.                                        |
 | 11, 25, 103    | enables held on, and pair    |                                                        |
@@ -1424,7 +1439,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | 37)                          | freed source bank whose BANK_FREE message waits behind |
 |                |                              | it. Probe: 1,733 pushes, none into entry 3, depth      |
 |                |                              | never 4. Yosys equiv_induct -seq 2: undecided at 900   |
-|                |                              | s. Rests on the top's refill order (argument).         |
+|                |                              | s. Rests on the top's refill order (argument). Rerun   |
+|                |                              | by ``make proofs PROOF_ONLY=part_2_12``, with probe    |
+|                |                              | part_2_12_probe and equivalence tool part_2_12_tool.   |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 2,   | open CTU count bit 1 stuck   | Killed by pause: "reconstruction CTU 4 quadrant 3 beat |
 | 91             | at 0 in the idle step        | 0: expected 5495...59 got 0000...".                    |
@@ -1436,7 +1453,10 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | (mde_window_accumulator.sv,  | row. Probe: 18,160 first windows, value never          |
 |                | line 305)                    | different. Yosys equiv_induct -seq 2: undecided at 900 |
 |                |                              | s; ABC bmc3: no difference in 16 frames (600 s), short |
-|                |                              | of the 20 cycles to the first pair.                    |
+|                |                              | of the 20 cycles to the first pair. Rerun by           |
+|                |                              | ``make proofs`` as part_2_94 and part_2_94_bmc, with   |
+|                |                              | probe part_2_94_probe and equivalence tool             |
+|                |                              | part_2_94_tool.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 3, 3 | write enable of the 32-bit   | Listed. A read of bank 0 also writes the fill data     |
 |                | SRAM (bits 159:128) of       | into the word read. The SRAM reads before it writes,   |
@@ -1445,7 +1465,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | 23)                          | an output again. Probe: 13,690 reads, none of a word   |
 |                |                              | again without a write between. PDR on the slot manager |
 |                |                              | with the emitter's read order assumed: undecided at    |
-|                |                              | 900 s (frame 97). Argument.                            |
+|                |                              | 900 s (frame 97). Argument. Rerun by                   |
+|                |                              | ``make proofs PROOF_ONLY=part_3_3``, with probe        |
+|                |                              | part_3_3_probe.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 3, 7 | reset term of the distortion | Clock-gate run.                                        |
 |                | gate enable inverted         |                                                        |
@@ -1459,13 +1481,17 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | without that read. PDR on "a used beat was read one    |
 |                |                              | cycle earlier": passes in under 1 s, and its negation  |
 |                |                              | fails. The step from this to equivalence is argument.  |
+|                |                              | Rerun by ``make proofs`` as part_3_30 and              |
+|                |                              | part_3_30_negated, with probe part_3_30_probe.         |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 4, 6 | reset term of the operand    | Listed. The operand registers are read only in the     |
 |                | gate enable removed          | cycle after a beat loaded them, in both designs, so a  |
 |                | (mde_window_pipe.sv, line    | reset that leaves them loaded changes nothing. Probe:  |
 |                | 31)                          | 131,280 operand reads, none before the first load      |
 |                |                              | after a reset. Window pipe miter, ABC pdr with resets  |
-|                |                              | in mid-run: undecided at 900 s (frame 29).             |
+|                |                              | in mid-run: undecided at 900 s (frame 29). Rerun by    |
+|                |                              | ``make proofs PROOF_ONLY=part_4_6``, with probe        |
+|                |                              | part_4_6_probe.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | partition 4, 9 | bit 1 of the denominator sum | Killed by errors: "unexpected best-update record       |
 |                | stuck at 1                   | 400949d100006ce9 (CTU 9 stream 1 mode 9d1 cost         |
@@ -1480,7 +1506,9 @@ bench's own checks catch them. The answers are listed below by draw.
 | 107            | head_valid' stuck at 1 in    | queue is empty, between a close entry's CLOSE and its  |
 |                | send_free                    | BANK_FREE. Probe: 0 of 304 BANK_FREE steps. Queue and  |
 |                | (mde_best_compare.sv, line   | compare miter under the assumptions E1 to E8: PDR      |
-|                | 99)                          | passes in 706 s.                                       |
+|                | 99)                          | passes in 706 s. Rerun by                              |
+|                |                              | ``make proofs PROOF_ONLY=part_4_107``, with probe      |
+|                |                              | part_4_107_probe.                                      |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 1, 3       | west read of a source buffer | Listed. The bank reads in idle cycles, and its output  |
 |                | stuck at 1                   | is taken into the spine register only the cycle after  |
@@ -1490,7 +1518,8 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | compared while valid: proved in 0.9 s; compared in     |
 |                |                              | every cycle bmc finds a difference at frame 2. That    |
 |                |                              | the partitions read spine data only while valid is     |
-|                |                              | argument.                                              |
+|                |                              | argument. Rerun by ``make proofs`` as top_1_3 and      |
+|                |                              | top_1_3_every, with probe top_1_3_probe.               |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 1, 16      | a stream's CTU count bit 7   | Killed by errors: "best-update record 400045a400e27172 |
 |                | cleared on a wrap            | after the summary of its CTU".                         |
@@ -1513,7 +1542,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | new assumption, fills and READ commands each counting  |
 |                |                              | beats 0 to 95 from a reset. ABC pdr: undecided at 900  |
 |                |                              | s (frame 100). Without the read order, bmc3 finds such |
-|                |                              | a read at frame 108. Argument.                         |
+|                |                              | a read at frame 108. Argument. Rerun by                |
+|                |                              | ``make proofs`` as top_1_21 and top_1_21_loose, with   |
+|                |                              | probe top_1_21_probe.                                  |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 1, 91      | last outer flag of the west  | Listed. With verdicts from both west partitions in one |
 |                | arbiter stuck at 1           | cycle, partition 1 always goes first, which moves each |
@@ -1521,7 +1552,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | 159)                         | timing. Probe: reached 138 times; ports differ only in |
 |                |                              | ahead, where a ready or valid moves by one cycle in 18 |
 |                |                              | cycles, and every run passes. Not equivalent: bmc3     |
-|                |                              | finds a difference at frame 2.                         |
+|                |                              | finds a difference at frame 2. Rerun by                |
+|                |                              | ``make proofs PROOF_ONLY=top_1_91``, with probe        |
+|                |                              | top_1_91_probe and equivalence tool top_1_91_tool.     |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 2, 12      | combiner queue index bit     | Killed by ahead: "no transfer for 6686 cycles".        |
 |                | stuck at 0 (mde_combiner.sv, |                                                        |
@@ -1532,7 +1565,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | (mde_ctrl_arbiter.sv, line   | slots allow at most six (argument). Probe: inner queue |
 |                | 82)                          | depth at most 2, never 8. ABC pdr with the depth below |
 |                |                              | 8 assumed: every arbiter output equal, proved in 15.2  |
-|                |                              | s; without it a difference at frame 15.                |
+|                |                              | s; without it a difference at frame 15. Rerun by       |
+|                |                              | ``make proofs`` as top_2_29 and top_2_29_free, with    |
+|                |                              | probe top_2_29_probe.                                  |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 2, 30      | share CTU compare inverted   | Killed by offsets: "stream 1 first beat 2304 of CTU 4  |
 |                | in partition 1               | held for no reason of the interface".                  |
@@ -1545,7 +1580,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | and drop the record. Probe: 0 cycles in the ten runs   |
 |                |                              | with dec_ready high, 16 in each of mix_a and mix_b,    |
 |                |                              | port trace equal in all twelve runs. Not equivalent at |
-|                |                              | module level (bmc, frame 2).                           |
+|                |                              | module level (bmc, frame 2). Rerun by                  |
+|                |                              | ``make proofs PROOF_ONLY=top_2_90``, with probe        |
+|                |                              | top_2_90_probe and equivalence tool top_2_90_tool.     |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 2, 95      | message queue write select   | Listed. As partition 2, 12: entry 3 is never written,  |
 |                | of entry 3 inverted in       | and the select differs only there. Probe: depth never  |
@@ -1558,7 +1595,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | head differs at frame 4 while the queue is empty. The  |
 |                |                              | compare then reads the head only into its rate         |
 |                |                              | pipeline, which a candidate refills long before its D  |
-|                |                              | (argument).                                            |
+|                |                              | (argument). Rerun by ``make proofs`` as top_2_95,      |
+|                |                              | top_2_95_four and top_2_95_every, with probe           |
+|                |                              | top_2_95_probe.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 2, 97      | reset of the second stage of | Listed. A write in flight can act once more, at the    |
 |                | the request synchronizer     | fifth clk edge after the rst_reg_n pin instead of the  |
@@ -1566,12 +1605,17 @@ bench's own checks catch them. The answers are listed below by draw.
 |                | 15)                          | STATUS clear of a flag raised within those edges, and  |
 |                |                              | the interface gives rst_reg_n no latency. Probe: one   |
 |                |                              | cycle in reset_reg. Not equivalent (bmc, frame 3).     |
+|                |                              | Rerun by ``make proofs PROOF_ONLY=top_2_97``, with     |
+|                |                              | probe top_2_97_probe and equivalence tool              |
+|                |                              | top_2_97_tool.                                         |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 3, 5       | write enable of the 32-bit   | Listed. As partition 3, 3, in partition 1. Probe:      |
 |                | SRAM (bits 159:128) of       | 3,418 reads, none of a word again without a write      |
 |                | reconstruction bank 0 of     | between. The check of top 1, 21 on bank 0, under the   |
 |                | partition 1 stuck at 1       | same assumptions, ABC pdr: undecided at 900 s (frame   |
-|                | (mde_sram_bank.sv, line 23)  | 107). Argument.                                        |
+|                | (mde_sram_bank.sv, line 23)  | 107). Argument. Rerun by                               |
+|                |                              | ``make proofs PROOF_ONLY=top_3_5``, with probe         |
+|                |                              | top_3_5_probe.                                         |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 3, 6       | reset term of the operand    | Clock-gate run.                                        |
 |                | gate enable inverted in      |                                                        |
@@ -1606,25 +1650,30 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | where it fails. Every reset clears the done bits, and  |
 |                |                              | the registers that read the term give reset priority.  |
 |                |                              | The false property !(inner_done && outer_done) fails   |
-|                |                              | induction up to 20 steps.                              |
+|                |                              | induction up to 20 steps. Rerun by ``make proofs`` as  |
+|                |                              | top_3_109 and top_3_109_false.                         |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 0       | 'hold ? held_close : close'  | Listed. It differs only while a close token waits in   |
 |                | inverted in step_idle of     | the port register, which never happens (as partition   |
 |                | partition 3                  | default, 96). Probe: 0 of 3,571 hold cycles. Sequencer |
 |                | (mde_candidate_sequencer.sv, | miter under E1 to E8: PDR passes in 8 s; a cover run   |
-|                | line 149)                    | reaches a held first beat.                             |
+|                | line 149)                    | reaches a held first beat. Rerun by ``make proofs`` as |
+|                |                              | top_4_0 and top_4_0_cover, with probe top_4_0_probe.   |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 13      | message queue entry bit      | Listed. Entry 3 is written only with four events       |
 |                | inverted in partition 2      | queued, which never happens (as partition 2, 12).      |
 |                | (mde_message_queue.sv, line  | Probe: depth never 4. Invariant "never four events"    |
 |                | 35)                          | under E1 to E8: PDR passes in 295 s; queue and compare |
-|                |                              | miter: passes in 722 s.                                |
+|                |                              | miter: passes in 722 s. Rerun by ``make proofs`` as    |
+|                |                              | top_4_13 and top_4_13_miter, with probe                |
+|                |                              | top_4_13_probe.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 98      | reset condition of           | Listed. A pair start sets window_select before any     |
 |                | window_select stuck in       | window is issued. Probe: 91,607 windows, none before a |
 |                | partition 0                  | pair start after a reset. Window pipe miter, ABC pdr:  |
-|                | (mde_window_accumulator.sv,  | undecided at 900 s (frame 26).                         |
-|                | line 283)                    |                                                        |
+|                | (mde_window_accumulator.sv,  | undecided at 900 s (frame 26). Rerun by                |
+|                | line 283)                    | ``make proofs PROOF_ONLY=top_4_98``, with probe        |
+|                |                              | top_4_98_probe.                                        |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 106     | CTU verdict hold of the west | Listed. It changes only when a verdict frees a slot,   |
 |                | arbiter inverted for         | which moves recon_valid by a few cycles in errors and  |
@@ -1635,6 +1684,8 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | with the lane compared while ctrl_valid is high, bmc3  |
 |                |                              | finds a difference at frame 4 (0.04 s), where a share  |
 |                |                              | verdict of partition 0 waits behind its busy output.   |
+|                |                              | Rerun by ``make proofs PROOF_ONLY=top_4_106``, with    |
+|                |                              | probe top_4_106_probe.                                 |
 +----------------+------------------------------+--------------------------------------------------------+
 | top 4, 107     | lane 2 valid stuck at 1 in   | Listed. It is reached only by an rst_n that is low at  |
 |                | the share decode of the      | exactly one clk edge, which leaves partition 2's       |
@@ -1652,7 +1703,9 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | sends share verdicts. Assuming rst_n low at two edges  |
 |                |                              | or more (new), ABC pdr: undecided at 900 s, with 2 of  |
 |                |                              | 11 outputs proved, and ABC dprove stops undecided      |
-|                |                              | after 184 s.                                           |
+|                |                              | after 184 s. Rerun by ``make proofs`` as top_4_107,    |
+|                |                              | top_4_107_dprove and top_4_107_one_edge, with probe    |
+|                |                              | top_4_107_probe.                                       |
 +----------------+------------------------------+--------------------------------------------------------+
 
 The proofs ran on the RTL read by Yosys, with every clock gate turned
@@ -1688,6 +1741,11 @@ E1 is a rule of the interface. E2 to E5 are kept by the partition's own
 logic, E6 and E7 by the top, and E8 by the window pipe. They were probed
 over the twelve runs and were never broken, but the proofs do not
 establish them.
+
+Every attempt and probe named in the table is kept with its mutated copy
+of the RTL as a patch, and ``make proofs`` reruns each at its stated
+bound. Where a rerun gives another result than the table, run r047 says
+so, and the table keeps the result of the attempt it cites.
 
 11.3 RTL assertions
 -------------------
