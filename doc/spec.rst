@@ -1745,7 +1745,29 @@ establish them.
 Every attempt and probe named in the table is kept with its mutated copy
 of the RTL as a patch, and ``make proofs`` reruns each at its stated
 bound. Where a rerun gives another result than the table, run r047 says
-so, and the table keeps the result of the attempt it cites.
+so, and the table keeps the result of the attempt it cites. In the one
+full rerun (run r047, section 5), 67 of the 78 entries gave the stated
+result and 11 did not, and ``make proofs`` fails on those 11. They are
+listed misses:
+
+* Proof attempts not reproduced: partition default 97 under E1 to E6
+  (part_0_97_events: induction fails at depth 6); partition 4, 107
+  (part_4_107: undecided at 900 s, frame 160); top 4, 13, both the
+  invariant (top_4_13: undecided at 900 s, frame 115) and the queue and
+  compare miter (top_4_13_miter: bmc finds a difference at frame 103, with
+  four events allowed to queue); and the every-cycle compare of top 1, 3
+  (top_1_3_every: no difference within 900 s, where a difference at frame
+  2 is stated). Each of these mutants is Listed, so none was counted as
+  proved; the reasons of partition default 97, partition 4, 107 and top
+  4, 13 now rest on the probe and the argument alone.
+* Probe counts that differ: part_0_97_probe (85 cycles with a beat in the
+  port, where 0 is stated, so the reason of partition default 97 is in
+  doubt until the condition counted is compared with the one first
+  probed), top_1_3_probe (130,036 idle reads), top_1_91_probe (144),
+  top_2_90_probe (16 also in backpressure, 48 in all), top_4_106_probe
+  (50,429 cycles) and top_4_107_probe (0, since the probe runs four-state
+  and never counts the unknown power-on state). The larger counts come at
+  least in part from the traffic added by later bench cases.
 
 11.3 RTL assertions
 -------------------
