@@ -17,11 +17,16 @@ Pixels are 10-bit unsigned. A beat carries 16 pixels, pixel ``i`` in bits
 ``[10i+9:10i]``, pixel 0 leftmost. Arithmetic is defined in the
 specification, section 3.
 
-This document describes release 1.1. Release 1.1 adds the early
-termination threshold ETHRESH (7.2, 7.4) and the flag ``below`` in
-best-update records (6.2). Release 1.0 has neither: it ignores writes to
-address 0x005, reads it as 0, and sends bit [44] of every best-update
-record as 0. Everything else is the same in both releases.
+This document describes release 1.3. Release 1.3 keeps error bit 9 of
+summary beat A, the saturated winning cost, as a sticky flag in bit 9 of
+STATUS (7.2, 7.5), and its ID register reads 0x4D44_4502. Releases 1.1 and
+1.0 hold bits 0 to 8 of STATUS only. They never set bit 9, ignore a write
+to it and read it as 0, and their ID register reads 0x4D44_4501. Release
+1.1 adds the early termination threshold ETHRESH (7.2, 7.4) and the flag
+``below`` in best-update records (6.2). Release 1.0 has neither: it
+ignores writes to address 0x005, reads it as 0, and sends bit [44] of
+every best-update record as 0. Everything else is the same in the three
+releases.
 
 2. Ports
 ========
@@ -365,12 +370,13 @@ reads return 0.
 | 0x001       | COMMIT         | W    | any write copies the shadow tables to the   |
 |             |                |      | committed tables; reads 0                   |
 +-------------+----------------+------+---------------------------------------------+
-| 0x002       | STATUS         | RW1C | sticky flags, bits as error bits 0 to 8;    |
-|             |                |      | writing 1 clears a bit                      |
+| 0x002       | STATUS         | RW1C | [9:0] sticky flags, bits as error bits 0 to |
+|             |                |      | 9 (7.5); writing 1 clears a bit; power-on 0 |
 +-------------+----------------+------+---------------------------------------------+
 | 0x003       | CTU_COUNT      | RO   | [31:0] summaries sent since ``rst_n``       |
 +-------------+----------------+------+---------------------------------------------+
-| 0x004       | ID             | RO   | 0x4D44_4501                                 |
+| 0x004       | ID             | RO   | 0x4D44_4502 (0x4D44_4501 in releases 1.0    |
+|             |                |      | and 1.1)                                    |
 +-------------+----------------+------+---------------------------------------------+
 | 0x005       | ETHRESH        | RW   | [31:0] early termination threshold (7.4);   |
 |             |                |      | power-on 0                                  |
@@ -443,6 +449,34 @@ record meet are listed below.
 A write cut by ``rst_reg_n`` before its acknowledge takes effect whole or
 not at all, as a table write does (section 8).
 
+7.5 Status flags
+----------------
+
+STATUS gathers the error and status flags of the summaries made since
+``rst_n`` (6.2). Bit e of STATUS is set when a summary with error bit e
+is made. Every flag that a summary carries is set in one ``clk`` cycle,
+no later than the cycle in which its beat A is first offered on
+``dec_data``. An unmatched share can set its bit 4 to 7 earlier, when it
+is freed (section 5). A set bit then changes only as listed below.
+
++-------------------------------------------+-------------------------------------------+
+| event                                     | bit e of STATUS                           |
++===========================================+===========================================+
+| write with bit e at 1                     | cleared                                   |
++-------------------------------------------+-------------------------------------------+
+| write with bit e at 1 in the cycle in     | stays set                                 |
+| which bit e is set                        |                                           |
++-------------------------------------------+-------------------------------------------+
+| write with bit e at 0                     | unchanged                                 |
++-------------------------------------------+-------------------------------------------+
+| ``rst_n``                                 | cleared                                   |
++-------------------------------------------+-------------------------------------------+
+| ``rst_reg_n`` alone                       | unchanged                                 |
++-------------------------------------------+-------------------------------------------+
+
+The cycle of a write is the ``clk`` cycle in which the engine performs
+it. Bit 9 follows these rules exactly as bits 0 to 8 do.
+
 8. Resets
 =========
 
@@ -461,7 +495,7 @@ the engine after synchronization. Their effects are listed below.
 | ``rst_reg_n`` alone  | Resets the clk_reg side of the register port. ``reg_ack`` |
 |                      | is low and requests are ignored until it ends. A write in |
 |                      | flight either takes effect whole or not at all. The       |
-|                      | engine runs on.                                           |
+|                      | engine runs on, and STATUS keeps every flag.              |
 +----------------------+-----------------------------------------------------------+
 | both together        | As both above, and the shadow and committed tables and    |
 |                      | ETHRESH take their power-on values.                       |
