@@ -19,13 +19,14 @@ specification, section 3.
 
 This document describes release 1.3. Release 1.3 keeps error bit 9 of
 summary beat A, the saturated winning cost, as a sticky flag in bit 9 of
-STATUS (7.2, 7.5), and its ID register reads 0x4D44_4502. Releases 1.1 and
-1.0 hold bits 0 to 8 of STATUS only. They never set bit 9, ignore a write
-to it and read it as 0, and their ID register reads 0x4D44_4501. Release
-1.1 adds the early termination threshold ETHRESH (7.2, 7.4) and the flag
-``below`` in best-update records (6.2). Release 1.0 has neither: it
-ignores writes to address 0x005, reads it as 0, and sends bit [44] of
-every best-update record as 0. Everything else is the same in the three
+STATUS (7.2, 7.5), and its ID register reads 0x4D44_4502. Releases 1.2,
+1.1 and 1.0 hold bits 0 to 8 of STATUS only. They never set bit 9, ignore
+a write to it and read it as 0, and their ID register reads 0x4D44_4501.
+Release 1.2 has the function of release 1.1 and adds spare cells only.
+Release 1.1 adds the early termination threshold ETHRESH (7.2, 7.4) and
+the flag ``below`` in best-update records (6.2). Release 1.0 has neither:
+it ignores writes to address 0x005, reads it as 0, and sends bit [44] of
+every best-update record as 0. Everything else is the same in the four
 releases.
 
 2. Ports
@@ -375,8 +376,8 @@ reads return 0.
 +-------------+----------------+------+---------------------------------------------+
 | 0x003       | CTU_COUNT      | RO   | [31:0] summaries sent since ``rst_n``       |
 +-------------+----------------+------+---------------------------------------------+
-| 0x004       | ID             | RO   | 0x4D44_4502 (0x4D44_4501 in releases 1.0    |
-|             |                |      | and 1.1)                                    |
+| 0x004       | ID             | RO   | 0x4D44_4502 (0x4D44_4501 in releases 1.0,   |
+|             |                |      | 1.1 and 1.2)                                |
 +-------------+----------------+------+---------------------------------------------+
 | 0x005       | ETHRESH        | RW   | [31:0] early termination threshold (7.4);   |
 |             |                |      | power-on 0                                  |
