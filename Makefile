@@ -251,6 +251,25 @@ spare-cells: $(B)/spares.odb
 spare-route: $(B)/spares_route.odb
 endif
 
+# Release 1.3 rewires spare cells of the final top of release 1.2, named by
+# METAL_START, fill included, and goes on to a final stage of its own,
+# flow/metal_final.tcl, that places no fill (see 'metal' below).
+METAL ?=
+ifeq ($(METAL),1)
+FINAL_SOURCE := metal
+export METAL_START
+
+METAL_INPUTS = $(call stage_inputs,metal) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/route.tcl \
+               flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(METAL_START) \
+               $(dir $(METAL_START))scan_chains.tsv $(RULES_TCL)
+
+$(B)/metal.stamp: $(METAL_INPUTS) FORCE
+	$(call stamp,$(METAL_INPUTS),$(LAYOUT_DONT_USE))
+
+.PHONY: metal
+metal: $(B)/metal.odb
+endif
+
 CTS_INPUTS   = $(call stage_inputs,cts) flow/padding.tcl flow/clock_report.tcl $(B)/place.odb $(RULES_TCL)
 ROUTE_INPUTS = $(call stage_inputs,route) flow/padding.tcl flow/clock_report.tcl flow/clock_layers.tcl $(B)/cts.odb $(RULES_TCL)
 ECO_INPUTS   = $(call stage_inputs,eco) flow/padding.tcl flow/parasitics.tcl flow/extract.tcl $(B)/route.odb \
@@ -264,6 +283,13 @@ $(B)/route.stamp: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE))
 $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_DONT_USE))
+ifeq ($(METAL),1)
+FINAL_INPUTS = flow/common.tcl flow/metal_final.tcl flow/$(LEVEL)/final.tcl $(SDC_FILE) $(KIT_VIEWS) \
+               $(LEVEL_INPUTS) flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(B)/metal.odb
+
+$(B)/final.odb: $(B)/final.stamp
+	$(call PNR_CMD,flow/metal_final.tcl,$(LOGS)/final.log) > /dev/null 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; }
+endif
 $(B)/final.stamp: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -827,6 +853,69 @@ spare-checks:
 	    --settings flow/mde_top/spares.tcl --settings flow/mde_top/place.tcl
 
 # ----------------------------------------------------------------------------
+# Release 1.3: metal-only ECO of the spare top
+# ----------------------------------------------------------------------------
+
+# The changes of release 1.3 stand as one more patch, applied after the
+# release 1.1 patch to a copy under build/metal/src. The patched RTL is
+# synthesized there with the top's settings, for the equivalence check and
+# sign-off; the layout does not take that netlist. The metal stage starts
+# from the final top of release 1.2 in build/spares/mde_top, fill included,
+# rewires spare cells by the rules of flow/mde_top/metal.tcl and builds
+# into build/metal/mde_top. The spare partition and the rules are shared
+# through links and never rebuilt there.
+METAL_PATCH  := eco/release_1_3.patch
+METAL_BUILD  := $(BUILD)/metal
+METAL_SOURCE := $(METAL_BUILD)/src
+METAL_START_TOP := $(SPARE_BUILD)/mde_top/final.odb
+
+$(METAL_BUILD)/source.stamp: FORCE
+	@mkdir -p $(METAL_BUILD)
+	@{ sha256sum $(ECO_COPY_INPUTS) $(METAL_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of the release 1.3 sources changed"; fi
+
+$(METAL_SOURCE)/applied: $(METAL_BUILD)/source.stamp
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r $(ECO_FOLDERS) $(METAL_SOURCE)/
+	patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(METAL_PATCH)
+	touch $@
+
+METAL_MAKE = $(MAKE) LEVEL=mde_top BUILD=$(METAL_BUILD) METAL=1 METAL_START=$(METAL_START_TOP) \
+             TB_DIR=$(METAL_SOURCE)/tb RTL_FILES="$$(ls $(METAL_SOURCE)/rtl/*.sv | sort | xargs)" \
+             ROUTED_IMAGE=doc/images/mde_top_metal_routed.png
+
+.PHONY: metal-source metal-links metal-top
+metal-source: $(METAL_SOURCE)/applied
+
+metal-links:
+	@mkdir -p $(METAL_BUILD)
+	@ln -sfn ../spares/mde_partition $(METAL_BUILD)/mde_partition
+	@ln -sfn ../rules $(METAL_BUILD)/rules
+
+# METAL_TARGETS names what the metal top builds, its final database and
+# views by default; 'make metal-top METAL_TARGETS=scanshift' runs a check
+# there, with release 1.2 built first.
+METAL_TARGETS ?= final views
+metal-top: metal-source metal-links spare-top
+	$(METAL_MAKE) $(METAL_TARGETS)
+
+# Layout checks of the metal top: the metal check against its start, the
+# floorplan check (utilization on the 1.0 floorplan DEF), the rules, the
+# SLVT share and the spare report, whose groups keep their places
+METAL_TOP := $(METAL_BUILD)/mde_top
+.PHONY: metal-checks
+metal-checks:
+	python3 scripts/metal_check.py --start $(SPARE_TOP)/final.def --metal $(METAL_TOP)/final.def \
+	    --nets $(METAL_TOP)/reports/metal_nets.rpt
+	python3 scripts/check_floorplan.py --level top --def $(METAL_TOP)/final.def \
+	    --floorplan-def $(BUILD)/mde_top/floorplan.def --lef $(SPARE_PARTITION_LEF) \
+	    $(foreach stage,floorplan grid place,--settings flow/mde_top/$(stage).tcl) --rules $(RULES_DIR)/rules.json
+	python3 scripts/mfg_rules.py check --level top --def $(METAL_TOP)/final.def \
+	    --lef $(SPARE_PARTITION_LEF) --lef $(METAL_TOP)/views/mde_top.lef --rules $(RULES_DIR)/rules.json
+	python3 scripts/vt_share.py $(METAL_TOP)/final.def
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -835,24 +924,30 @@ spare-checks:
 # built here only when its final views are missing, so that a changed flow
 # script never re-routes a level between sign-off and hand-off. The copies
 # follow a content stamp of those outputs. RELEASE names the release
-# handed off: 1.2, both levels with spare cells, 1.1, the ECO top, or 1.0,
-# the top as first signed off. Releases 1.0 and 1.1 share the partition.
-RELEASE         ?= 1.2
+# handed off: 1.3, the metal ECO top on the spare partition, 1.2, both
+# levels with spare cells, 1.1, the ECO top, or 1.0, the top as first
+# signed off. Releases 1.0 and 1.1 share the partition, and so do 1.2 and
+# 1.3.
+RELEASE         ?= 1.3
 HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
 TOP_BUILD_1.0   := $(BUILD)/mde_top
 TOP_BUILD_1.1   := $(BUILD)/eco/mde_top
 TOP_BUILD_1.2   := $(SPARE_BUILD)/mde_top
+TOP_BUILD_1.3   := $(METAL_BUILD)/mde_top
 TOP_MAKE_1.0    := $(MAKE) LEVEL=mde_top final views
 TOP_MAKE_1.1    := $(MAKE) eco-top
 TOP_MAKE_1.2    := $(MAKE) spare-top
+TOP_MAKE_1.3    := $(MAKE) metal-top
 PARTITION_BUILD_1.0 := $(BUILD)/mde_partition
 PARTITION_BUILD_1.1 := $(BUILD)/mde_partition
 PARTITION_BUILD_1.2 := $(SPARE_BUILD)/mde_partition
+PARTITION_BUILD_1.3 := $(SPARE_BUILD)/mde_partition
 PARTITION_MAKE_1.0  := $(MAKE) LEVEL=mde_partition final views
 PARTITION_MAKE_1.1  := $(MAKE) LEVEL=mde_partition final views
 PARTITION_MAKE_1.2  := $(MAKE) spare-partition
+PARTITION_MAKE_1.3  := $(MAKE) spare-partition
 TOP_BUILD       := $(TOP_BUILD_$(RELEASE))
 PARTITION_BUILD := $(PARTITION_BUILD_$(RELEASE))
 
@@ -873,7 +968,7 @@ HANDOFF_FILES     := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP) $(HANDOFF_PARTIT
 
 # Level outputs
 $(HANDOFF_WORK)/levels.stamp: FORCE
-	@test -n "$(TOP_BUILD)" || { echo "handoff: unknown release '$(RELEASE)', give 1.0, 1.1 or 1.2"; exit 1; }
+	@test -n "$(TOP_BUILD)" || { echo "handoff: unknown release '$(RELEASE)', give 1.0, 1.1, 1.2 or 1.3"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	@ls $(call level_outputs,$(PARTITION_BUILD),mde_partition) > /dev/null 2>&1 || $(PARTITION_MAKE_$(RELEASE))
 	@ls $(call level_outputs,$(TOP_BUILD),mde_top) > /dev/null 2>&1 || $(TOP_MAKE_$(RELEASE))
@@ -1003,5 +1098,14 @@ signoff:
 	$(MAKE) spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \
 	    $(BUILD)/signoff/mde_top_spares/report.json
+	$(MAKE) metal-top
+	signoff run signoff/mde_top_metal.toml $(SIGNOFF_FLAGS)
+	$(MAKE) metal-checks
+	$(MAKE) metal-top METAL_TARGETS="scanshift SCANSHIFT_STAGE=final"
+	$(MAKE) metal-top METAL_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
+	$(MAKE) metal-top METAL_TARGETS="flat"
+	$(MAKE) metal-top METAL_TARGETS="equiv EQUIV_STAGE=synth"
+	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \
+	    $(BUILD)/signoff/mde_top_metal/report.json
 
 .PHONY: signoff
