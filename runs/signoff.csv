@@ -65,6 +65,23 @@ mde_top_eco,setup_slack_ns,0.011963
 mde_top_eco,synth_cells,20662
 mde_top_eco,timed_endpoints,37506
 mde_top_eco,wire_length_um,407320
+mde_top_metal,bench_cycles,11584
+mde_top_metal,bench_cycles_per_candidate,96
+mde_top_metal,bench_drain_cycles,446
+mde_top_metal,bench_fill_cycles,1378
+mde_top_metal,cell_area_um2,5660
+mde_top_metal,core_area_um2,104876
+mde_top_metal,die_area_um2,105879
+mde_top_metal,excepted_endpoints,1604
+mde_top_metal,exceptions,7
+mde_top_metal,hold_slack_ns,0.010012
+mde_top_metal,max_delays_ns,0.709
+mde_top_metal,period_ns,0.709
+mde_top_metal,power_mw,323.844
+mde_top_metal,setup_slack_ns,0.013774
+mde_top_metal,synth_cells,20590
+mde_top_metal,timed_endpoints,37514
+mde_top_metal,wire_length_um,408415
 mde_top_spares,bench_cycles,11584
 mde_top_spares,bench_cycles_per_candidate,96
 mde_top_spares,bench_drain_cycles,446

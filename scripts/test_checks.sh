@@ -289,6 +289,36 @@ if [ -f "$start_def" ] && [ -f "$released_def" ]; then
 else
     fail "start check: $start_def or $released_def is missing, so neither case ran"
 fi
+
+# The metal top against its start, and copies of it with one fill cell
+# moved by a site and with one unlisted net's wire moved
+metal_def=$build/metal/mde_top/final.def
+metal_nets=$build/metal/mde_top/reports/metal_nets.rpt
+metal_start=$build/spares/mde_top/final.def
+if [ -f "$metal_def" ] && [ -f "$metal_nets" ] && [ -f "$metal_start" ]; then
+    metal_check() { python3 "$root/scripts/metal_check.py" --start "$metal_start" --nets "$metal_nets" "$@"; }
+    expect "metal check good" 0 "M-cells PASS M-held PASS M-listed PASS M-special PASS M-layers PASS" -- \
+        metal_check --metal "$metal_def"
+    awk 'moved == 0 && /^ *- FILLER.* \+ PLACED \( [0-9]+ / { match($0, /\( [0-9]+ /); x = substr($0, RSTART + 2, RLENGTH - 3) + 54;
+         sub(/\( [0-9]+ /, "( " x " "); moved = 1 } { print }' "$metal_def" > "$scratch/metal_fill.def"
+    expect "metal check fill moved" 1 "M-cells FAIL M-held PASS" -- metal_check --metal "$scratch/metal_fill.def"
+    python3 - "$metal_def" "$metal_nets" "$scratch/metal_wire.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+listed = {line.strip() for line in open(sys.argv[2]) if line.strip() and not line.startswith("#")}
+start = text.index("\nNETS ")
+for match in re.finditer(r"^    - (\S+) .*?\+ ROUTED (\w+) \( (\d+) ", text[start:], re.M | re.S):
+    if match.group(1) not in listed and not match.group(1).startswith("spare_"):
+        at = start + match.start(3)
+        text = text[:at] + str(int(match.group(3)) + 36) + text[at + len(match.group(3)):]
+        break
+open(sys.argv[3], "w").write(text)
+PY
+    expect "metal check wire moved" 1 "M-cells PASS M-held FAIL" -- metal_check --metal "$scratch/metal_wire.def"
+    rm -f "$scratch/metal_fill.def" "$scratch/metal_wire.def"
+else
+    fail "metal check: $metal_def, $metal_nets or $metal_start is missing, so none of its cases ran"
+fi
 fi  # layouts
 
 if [ "$selection" != layouts ]; then
