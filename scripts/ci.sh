@@ -154,7 +154,6 @@ step early_spare_partition signoff run signoff/mde_partition_spares.toml --early
     --out "$OUT/early_spare_partition" -j "$CORES"
 step early_spare_top signoff run signoff/mde_top_spares.toml --early "$ST/spares.def" \
     --out "$OUT/early_spare_top" -j "$CORES"
-step check_tests_layouts bash scripts/test_checks.sh --cases layouts
 step start_spare_partition python3 scripts/start_check.py --start "$P/route.def" --released "$P/final.def"
 step start_spare_top python3 scripts/start_check.py --start "$E/eco_route.def" --released "$E/final.def"
 step floorplan_spare_partition python3 scripts/check_floorplan.py --level partition \
@@ -190,6 +189,27 @@ done
 step flat_timing_spares make spare-top SPARE_TARGETS=flat
 step equivalence_spare_partition make spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
 step equivalence_spare_top make spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
+
+# ----------------------------------------------------------------------------
+# Release 1.3 metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The patched RTL's sign-off groups, the metal stage on the final spare top
+# and its checks. The equivalence step proves the resynthesized netlist
+# against the patched RTL; sign-off's equiv relates it to the layout.
+M=$BUILD/metal/mde_top
+step metal_source make metal-source
+step function_metal signoff_only signoff/mde_top_metal.toml metal lock,design,bench
+step flow_metal make metal-top
+step check_tests_layouts bash scripts/test_checks.sh --cases layouts
+step checks_metal make metal-checks
+step scan_metal make metal-top METAL_TARGETS="scanshift SCANSHIFT_STAGE=final"
+step reset_metal make metal-top METAL_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
+step setup_metal python3 scripts/report_value.py "$M/reports/final_timing.rpt" setup_wns_ps --min 0
+step hold_metal python3 scripts/report_value.py "$M/reports/final_timing.rpt" hold_wns_ps --min 0
+step drc_metal python3 scripts/report_value.py "$M/reports/route_checks.rpt" router_markers --max 0
+step flat_timing_metal make metal-top METAL_TARGETS=flat
+step equivalence_metal_synth make metal-top METAL_TARGETS="equiv EQUIV_STAGE=synth"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
