@@ -295,3 +295,41 @@ listed below.
        cells other than repeaters, with a bound derived from the grid
        pitch.
      - spare report on both levels
+
+6. Review of the release 1.3 metal-only ECO
+===========================================
+
+The cases of release 1.3 from the same review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - A metal stage started from the routed top before fill, and judged
+       by base_layers against it, either fails on every filler that it
+       places or passes a layout without the fill of the GDS that was
+       made.
+     - high
+     - The metal stage starts from the final database of release 1.2
+       with its fill, neither removes nor places fill, and its
+       ``[frozen]`` start is the final DEF of release 1.2.
+     - frozen verdict of the metal top (base_layers), metal check
+       M-cells
+   * - SP-5
+     - Incremental global and detailed routing also moves neighbouring
+       wires and the clock trunks, so an old hold path (+10.0 ps at FF)
+       can fall below zero with no cell left to repair it, while
+       nets_rerouted only records it.
+     - medium
+     - Every unchanged net is held under ``dont_touch`` while the
+       changed nets alone are routed; the stage lists the changed nets,
+       nets_rerouted is bounded by that count, and a failing path would
+       be repaired with spare cells.
+     - sign-off of the metal top (nets_rerouted goal), metal check
+       M-held

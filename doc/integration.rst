@@ -226,11 +226,12 @@ them from the signed-off databases of both levels into
 ``build/handoff/RELEASE``, checks them, and lists each file with its
 size, its SHA-256, the release and the commit it was built from in
 ``MANIFEST``. The commit is marked dirty when the tree held uncommitted
-changes. ``RELEASE`` is 1.2 by default, both levels with the spare cells
-of section 12. ``make handoff RELEASE=1.1`` builds the views of the ECO
-top of section 11 and ``make handoff RELEASE=1.0`` those of release 1.0,
-from the same checkout. Releases 1.0 and 1.1 share the partition's
-views.
+changes. ``RELEASE`` is 1.3 by default, the metal-only fix of section
+13 on the top of release 1.2. ``make handoff RELEASE=1.2`` builds the
+views of both levels with the spare cells of section 12, ``make handoff
+RELEASE=1.1`` those of the ECO top of section 11 and ``make handoff
+RELEASE=1.0`` those of release 1.0, from the same checkout. Releases 1.0
+and 1.1 share the partition's views, and so do releases 1.2 and 1.3.
 
 +--------------------------------------+----------------------------------------------+
 | file                                 | contents and how it is made                  |
@@ -384,3 +385,19 @@ release 1.2 that differ from release 1.1 are listed below.
 +------------------------------+-----------------------+-----------------------+
 | power of the block           | 323.8 mW (r051)       | 323.8 mW (r052)       |
 +------------------------------+-----------------------+-----------------------+
+
+13. Release 1.3
+===============
+
+Release 1.3 is a metal-only fix of the top of release 1.2: STATUS keeps
+the saturated-cost flag of summary beat A in bit 9, and ID reads
+0x4D44_4502 (Johor-MDE Interface, sections 7.2 and 7.5). It takes two
+spare flops and nine spare gates of two groups by rewiring alone; no
+cell is added, removed, moved or resized, the fill is that of release
+1.2, and M8, M9 and the vias to them are unchanged, so the base layers
+and the power grid of release 1.2 stand. The partition, its views, the
+ports, pins, abstract and clock tree of the top are those of release
+1.2; the top's GDS, netlist, parasitics and timing views are new. Chain
+17 is two flops longer (2,577), which the chip's scan patterns must
+take into account. The mapping is given in the Johor-MDE Specification,
+section 14.

@@ -1932,7 +1932,10 @@ check, one spare flop with its SI taken off its tie net. A missing spare
 DEF fails those cases. ``--cases fixed`` runs only the committed cases,
 which need no build, and ``--cases layouts`` only the cases cut from the
 built layouts; CI runs the first before any layout is built and the second
-after the spare stages. Each of the other checks was seen to fail on a
+after the metal stage of release 1.3. The layout cases also run the metal
+check (14.4) on the metal top, on a copy with one fill cell moved by a
+site and on a copy with one unlisted net's wire moved, and fail when the
+metal top is missing. Each of the other checks was seen to fail on a
 planted fault (run record r027, and run r045 for the clock-gate run).
 
 12. Release 1.1 ECO
@@ -2219,3 +2222,145 @@ that of release 1.0.
 ``make spare-partition`` and ``make spare-top`` build the levels into
 ``build/spares``, with the synthesized netlists of the released levels
 linked in. The builds of releases 1.0 and 1.1 stay as they are.
+
+14. Release 1.3 metal-only ECO
+==============================
+
+14.1 Change
+-----------
+
+Release 1.3 keeps error bit 9 of summary beat A, the saturated winning
+cost, as a sticky flag in bit 9 of STATUS, exactly as bits 0 to 8 keep
+theirs, and its ID register reads 0x4D44_4502 (Johor-MDE Interface,
+sections 7.2 and 7.5). In the RTL, the combiner's ``status_set`` stage
+gains bit 9, ``decision_write && pick_a[41]``, and the register port's
+``status`` register, its clear and its read value gain bit 9. The change
+is made at the top in metal only, on the spare cells of release 1.2, with
+the base layers of release 1.2 unchanged. No port, pin, record or other
+register changes, and the partition is that of release 1.2.
+
+14.2 Sources and builds
+-----------------------
+
+The RTL, bench and reset-check changes stand as ``eco/release_1_3.patch``
+(written by ``scripts/eco_patch.sh``), which ``make metal-source``
+applies after the release 1.1 patch to a copy in ``build/metal/src``. The
+patched RTL is synthesized there with the top's settings. That netlist
+serves the equivalence checks and sign-off (``files.synth``) only; the
+layout does not take it. ``make metal-top`` builds the metal top into
+``build/metal/mde_top`` from the final top of release 1.2, whose builds
+stay as they are.
+
+14.3 Mapping onto the spare cells
+---------------------------------
+
+The change is mapped by hand onto two groups (flow/mde_top/metal.tcl):
+group 17, beside the combiner's ``status_set`` flops and the register
+port's ``status`` flops, and group 7, beside the read-data flops
+``engine_rdata``. The spare scan flop has only an inverted output, so
+``b`` is ``!status_set[9]`` and ``a`` is ``!status[9]``. Every start net
+that the mapping takes is named with its driver, and the stage stops if
+a rebuilt start names it otherwise.
+
++---------------------+----------------------------------------+-------------------------------------------+
+| spare cell          | function                               | inputs, output                            |
++=====================+========================================+===========================================+
+| spare_g17_nor0      | ``status_set[9]`` next state           | _12550_ (!(reset_n && decision_write)),   |
+|                     |                                        | _01197_ (!pick_a[41]); D of sdfh0         |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17_sdfh0     | ``status_set[9]``                      | QN is b                                   |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17_ao22      | clear or not set:                      | net12581 (write && select_status),        |
+|                     | ``clear[9] || !status[9]``             | _12500_ (host_wdata[9]), a, a             |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17_aoi21     | ``status[9]`` next state               | b, the AO22, net2850 (reset); D of sdfh1  |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17_sdfh1     | ``status[9]``                          | QN is a                                   |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17_nor1      | ``select_status && status[9]``         | _11522_ (!select_status), a               |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17_buf       | repeater over the 50 um to group 7     | BUFx4                                     |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g07_ao22      | read term of bit 9                     | net6269 (read enable), the repeater,      |
+|                     |                                        | eco_net17392, TIEHI; B of eco_cell_455    |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g07_nand0     | ``!(read enable && select_id)``        | net6269, net9678 (select_id)              |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g07_inv1,     | read term of bit 1 with the ID's 1     | eco_net17402, the NAND0; B of             |
+| spare_g07_nand1     |                                        | eco_cell_470                              |
++---------------------+----------------------------------------+-------------------------------------------+
+| spare_g17 TIEHI     | takes the ID's 1 out of bit 0          | C of OA211 _23373_ (was _11525_,          |
+|                     |                                        | !select_id)                               |
++---------------------+----------------------------------------+-------------------------------------------+
+
+Two flops and nine gates are taken, and one tie cell gains a load. Read-
+data bits 9 and 1 each end in an OR2 of two terms, and the new term joins
+the early one (the ETHRESH term of release 1.1), so the read
+multiplexer's paths from ``host_addr``, which cross from ``clk_reg``
+under a 709 ps bound, gain no gate. A first mapping that put the new
+terms after the OR2s missed that bound by up to 29.8 ps (run r055).
+
+Both used flops are clocked from ``clknet_leaf_204_clk``, an ungated
+leaf net of ``clk`` whose buffer stands 4.8 um and 3.0 um from them, and
+each goes into chain 17 just ahead of its nearest member, which then
+shifts from its output. Chain 17 grows from 2,575 to 2,577 flops; the
+other chains are unchanged. The scan enable of each is that of the
+member it precedes. Their tie nets keep their tie cells.
+
+14.4 Stage
+----------
+
+``metal`` (flow/metal.tcl) reads the final database of release 1.2, fill
+included, rewires by the table above, clocks and stitches the two flops,
+and lists every net whose pins changed in ``reports/metal_nets.rpt``. It
+then holds every other net under ``dont_touch``, which the router keeps
+as it lies, destroys the changed nets' wires and routes them alone, on
+M2 to M7 (6.6) with the reserved M7 tracks kept, and restores the
+start's own ``dont_touch`` flags. ``metal_final`` (flow/metal_final.tcl)
+writes the final database, netlist and parasitics without placing or
+removing fill. The stage fails on any added, removed, moved or resized
+cell, a router marker, an antenna violation or an open changed net.
+
+``scripts/metal_check.py`` compares the final DEF with the start's DEF:
+every component, fill included, in its place with its master (M-cells);
+every unlisted net with the same pins and wiring (M-held); every listed
+net changed (M-listed); the special wiring, the power grid up to M9, the
+same (M-special); and no changed wire outside M1 to M7 (M-layers). It
+fails on any difference.
+
+14.5 Sign-off and checks
+------------------------
+
+``signoff/mde_top_metal.toml`` includes the top's locked limits unchanged,
+takes the release 1.3 RTL as its design and its resynthesized netlist as
+``files.synth``, and holds a ``[frozen]`` table whose start is the final
+DEF of release 1.2. It keeps ports, pins, pin_order, outline, clock_tree
+and base_layers, with layers M8, M9, V7 and V8, and lists the spare
+flops under except, since the two used ones become sinks of an existing
+leaf net while no cell of the tree changes. Its goals hold cells added,
+removed, resized and moved at 0 and nets rerouted at the 31 nets that
+the stage lists.
+
+The project's own checks on the metal top are the metal check, the
+floorplan check, the rules, the SLVT share, scan shift through every
+chain, the four-state reset run on the netlist, flat timing, and the drop
+added per rail. The equivalence check proves the resynthesized netlist
+equal to the patched RTL. The same check on the metal netlist itself
+does not decide (14.6).
+
+14.6 Open
+---------
+
+The equivalence checker does not decide the metal netlist against the
+patched RTL: with the hints of the release 1.3 synthesis one point
+(``engine_rdata[9]``) is left undecided, with those of release 1.1 three
+(bits 0, 1 and 9), and without hints, or with the reset named, it finds
+no relation between the registers within its budget (run r055). It
+relates registers by name or behaviour, and the two spare flops that
+hold ``status_set[9]`` and ``status[9]`` have neither the RTL's names nor
+behaviour that random runs reach. This check is therefore unmet and
+stays out of ``make signoff``, which proves the resynthesized netlist
+instead; ``make metal-top METAL_TARGETS="equiv EQUIV_STAGE=final"`` runs
+it and fails. Sign-off's own equivalence check (equiv), which compares
+the metal netlist with the resynthesized one, passes, as does its
+gate-level run of the bench on the metal netlist (gatesim).
