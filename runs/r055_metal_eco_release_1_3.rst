@@ -121,6 +121,37 @@ since ``runs/signoff.csv`` held no row for the metal top; the run with
 
 - The own equivalence of the metal netlist with the patched RTL is unmet
   (above), and stays out of ``make signoff``.
-- Mutants of the patched RTL beyond the default draw: see the README's
-  open items.
+- Mutants of the patched RTL: see section 6.
 - DRC ran on 224 of 1,120 windows, as in the sign-off of earlier levels.
+
+6. Mutants of the patched RTL
+=============================
+
+The default draw is that of the sign-off run. Seeds 1 to 6 were drawn by
+``signoff run signoff/mde_top_metal.toml --only mutants --seed N``, each
+with its own output folder. No draw put a mutant in the changed logic
+(the new ``status_set`` bit, the ``status`` bit, its clear, its read or
+the ID constant). Survivors by draw:
+
++---------+-------------------------------------+------------------------------------+
+| draw    | survivors                           | against release 1.1's draws        |
++=========+=====================================+====================================+
+| default | none                                | as release 1.1                     |
++---------+-------------------------------------+------------------------------------+
+| seed 1  | 3, 21, 91                           | as release 1.1                     |
++---------+-------------------------------------+------------------------------------+
+| seed 2  | 29, 90, 95, 97                      | as release 1.1                     |
++---------+-------------------------------------+------------------------------------+
+| seed 3  | 5, 6, 109                           | as release 1.1                     |
++---------+-------------------------------------+------------------------------------+
+| seed 4  | 0, 13, 98, 106, 107                 | as release 1.1                     |
++---------+-------------------------------------+------------------------------------+
+| seed 5  | 11, 18                              | first draw; no answer yet          |
++---------+-------------------------------------+------------------------------------+
+| seed 6  | 90, 92, 95, 97, 103                 | first draw; no answer yet          |
++---------+-------------------------------------+------------------------------------+
+
+The survivors of seeds 5 and 6 are described in the README's open items.
+They all lie in the partitions, outside the change,
+and have neither a test nor a proof.
+
