@@ -893,10 +893,12 @@ metal-links:
 	@ln -sfn ../spares/mde_partition $(METAL_BUILD)/mde_partition
 	@ln -sfn ../rules $(METAL_BUILD)/rules
 
-# METAL_TARGETS names what the metal top builds, its final database and
-# views by default; 'make metal-top METAL_TARGETS=scanshift' runs a check
-# there, with release 1.2 built first.
-METAL_TARGETS ?= final views
+# METAL_TARGETS names what the metal top builds: the resynthesized
+# netlist of the patched RTL, which sign-off and the equivalence check
+# take, and the final database and views by default; 'make metal-top
+# METAL_TARGETS=scanshift' runs a check there, with release 1.2 built
+# first.
+METAL_TARGETS ?= synth final views
 metal-top: metal-source metal-links spare-top
 	$(METAL_MAKE) $(METAL_TARGETS)
 
