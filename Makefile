@@ -768,7 +768,8 @@ eco-picture: $(ECO_PICTURE)
 # partition's views and GDS. The synthesized netlists, their stamps and
 # stages are those of the released levels, linked in, since synthesis is
 # not run again. The stages are copied, not linked: the equivalence
-# checker takes no hints through a symbolic link.
+# checker takes no hints through a symbolic link. They are copied once the
+# released levels are built, so that a build from empty finds them.
 SPARE_BUILD := $(BUILD)/spares
 SPARE_START_mde_partition := $(BUILD)/mde_partition/route.odb
 SPARE_START_mde_top       := $(ECO_BUILD)/mde_top/eco_route.odb
@@ -793,14 +794,16 @@ spare-links:
 	@rsync -a --delete $(BUILD)/mde_partition/synth_stages/ $(SPARE_BUILD)/mde_partition/synth_stages/
 	@rsync -a --delete $(ECO_BUILD)/mde_top/synth_stages/ $(SPARE_BUILD)/mde_top/synth_stages/
 
-spare-partition: spare-links
+spare-partition:
 	$(MAKE) LEVEL=mde_partition final views
+	$(MAKE) spare-links
 	$(SPARE_MAKE) LEVEL=mde_partition $(SPARE_TARGETS)
 
 # SPARE_TARGETS names what each spare level builds, its final database
 # and views by default; 'make spare-top SPARE_TARGETS=scanshift' runs a
 # check at the top, with the spare partition built first.
-spare-top: spare-links eco-top
+spare-top: eco-top
+	$(MAKE) spare-links
 	$(SPARE_MAKE) LEVEL=mde_partition final views
 	$(SPARE_MAKE) LEVEL=mde_top $(SPARE_TOP_SOURCES) $(SPARE_TARGETS)
 
