@@ -46,6 +46,59 @@ EQUIV_DIR=$equiv_dir "${pin[@]}" laypnr -threads "$THREADS" -no_init -no_splash 
 netlist_time=$((SECONDS - start))
 
 # ----------------------------------------------------------------------------
+# Hints
+# ----------------------------------------------------------------------------
+
+# A metal ECO puts spare flops in the place of new RTL registers, and their
+# spare names leave the checker without a partner for them (no relation
+# found, run r055). The hints then gain a last stage: the compared netlist
+# with those flops under the names that synthesis gave the registers. Hints
+# are not believed, so every step of the chain, this one too, is proved.
+hints=synth_stages
+renamed=""
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+    test -f "$EQUIV_REGISTERS" || fail "no register table $EQUIV_REGISTERS"
+    test -f "$stages/ladder.txt" || fail "no register ladder in $stages"
+    cp -r "$stages" "$equiv_dir/hints"
+    renamed=$(python3 - "$EQUIV_REGISTERS" "$stages/ladder.txt" "$equiv_dir/netlist_compared.v" \
+        "$equiv_dir/hints/renamed.v" <<'EOF'
+import re
+import sys
+
+table, ladder, netlist, out = sys.argv[1:]
+synthesized = {}
+for line in open(ladder):
+    fields = line.rstrip("\n").split("\t")
+    if len(fields) >= 3 and fields[1] == "kept":
+        synthesized[fields[0]] = fields[2]
+
+text = open(netlist).read()
+done = []
+for line in open(table):
+    if not line.strip() or line.startswith("#"):
+        continue
+    instance, register = line.split()
+    if register not in synthesized:
+        sys.exit(f"register {register} is not a kept register of the synthesis ladder")
+    name = synthesized[register]
+    pattern = re.compile(r"^(\s+\S+\s+)" + re.escape(instance) + r"(\s*\()", re.M)
+    text, count = pattern.subn(lambda match: match.group(1) + "\\" + name + " " + match.group(2), text)
+    if count != 1:
+        sys.exit(f"instance {instance} found {count} times in the netlist")
+    done.append(f"{instance}={name}")
+open(out, "w").write(text)
+print(" ".join(done))
+EOF
+    ) || fail "no renamed netlist for the hints: $renamed"
+    {
+        grep -v '^guide ' "$stages/hints.lec"
+        echo "middle renamed renamed.v $TOP"
+        echo "$(grep '^guide ' "$stages/hints.lec") renamed"
+    } > "$equiv_dir/hints/hints.lec"
+    hints=equiv/hints
+fi
+
+# ----------------------------------------------------------------------------
 # Reference from the RTL
 # ----------------------------------------------------------------------------
 
@@ -89,7 +142,7 @@ done
     echo "coarse_cells: true"
     echo "clock: $(yaml_list $EQUIV_CLOCKS)"
     echo "constants: {$held}"
-    echo "hints: ['synth_stages']"
+    echo "hints: ['$hints']"
     echo "threads: $THREADS"
     echo "budget_wall_s: $EQUIV_WALL"
     echo "report_json: 'equiv/report.json'"
@@ -134,6 +187,9 @@ report = json.load(open(sys.argv[1]))
 for assumption in report.get("assumes", []):
     print(f"equiv: assumed: {assumption}")
 EOF
+fi
+if [ -n "$renamed" ]; then
+    echo "equiv: hints: a last stage names the spare flops as synthesis did: $renamed"
 fi
 echo "equiv: unchecked: the ports $EQUIV_REMOVED_PORTS, left out of both designs"
 echo "equiv: unchecked: scan shift, since $EQUIV_HELD is held"

@@ -47,7 +47,8 @@ EQUIV_CLOCKS_mde_top       := clk clk_reg
 EQUIV_HELD                 := scan_en=0
 EQUIV_REMOVED_PORTS        := scan_out
 EQUIV_RUN = CPUS=$(CPUS) EQUIV_SOURCE=$(1) EQUIV_CLOCKS='$(EQUIV_CLOCKS_$(LEVEL))' EQUIV_HELD='$(EQUIV_HELD)' \
-            EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_WALL=$(EQUIV_WALL) bash tools/equiv.sh
+            EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_REGISTERS='$(EQUIV_REGISTERS)' \
+            EQUIV_WALL=$(EQUIV_WALL) bash tools/equiv.sh
 
 # Layout tool commands of the functional ECO
 ECO_HOOKS := tools/eco_hooks.tcl
