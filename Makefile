@@ -539,8 +539,12 @@ EQUIV_STAGE   ?= place
 EQUIV_NETLIST ?=
 EQUIV_SOURCE  := $(or $(EQUIV_NETLIST),$(if $(filter synth,$(EQUIV_STAGE)),$(B)/synth.v,$(B)/$(EQUIV_STAGE).odb))
 
+# The metal top's spare flops that stand for new RTL registers are named
+# by EQUIV_REGISTERS for the layout stages, not for its own synthesis.
+EQUIV_REGISTERS := $(if $(and $(filter 1,$(METAL)),$(filter-out synth,$(EQUIV_STAGE))),flow/$(LEVEL)/metal_registers.tsv)
+
 .PHONY: equiv
-equiv: $(EQUIV_SOURCE) $(B)/synth.v $(BLOCK_LEFS)
+equiv: $(EQUIV_SOURCE) $(B)/synth.v $(BLOCK_LEFS) $(EQUIV_REGISTERS)
 	@$(call EQUIV_RUN,$(EQUIV_SOURCE))
 
 # ----------------------------------------------------------------------------
@@ -1110,6 +1114,7 @@ signoff:
 	$(MAKE) metal-top METAL_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
 	$(MAKE) metal-top METAL_TARGETS="flat"
 	$(MAKE) metal-top METAL_TARGETS="equiv EQUIV_STAGE=synth"
+	$(MAKE) metal-top METAL_TARGETS="equiv EQUIV_STAGE=final"
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \
 	    $(BUILD)/signoff/mde_top_metal/report.json
 

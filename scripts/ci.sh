@@ -195,8 +195,8 @@ step equivalence_spare_top make spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final
 # ----------------------------------------------------------------------------
 
 # The patched RTL's sign-off groups, the metal stage on the final spare top
-# and its checks. The equivalence step proves the resynthesized netlist
-# against the patched RTL; sign-off's equiv relates it to the layout.
+# and its checks. The equivalence steps prove the resynthesized netlist
+# and the metal netlist against the patched RTL.
 M=$BUILD/metal/mde_top
 step metal_source make metal-source
 step function_metal signoff_only signoff/mde_top_metal.toml metal lock,design,bench
@@ -210,6 +210,7 @@ step hold_metal python3 scripts/report_value.py "$M/reports/final_timing.rpt" ho
 step drc_metal python3 scripts/report_value.py "$M/reports/route_checks.rpt" router_markers --max 0
 step flat_timing_metal make metal-top METAL_TARGETS=flat
 step equivalence_metal_synth make metal-top METAL_TARGETS="equiv EQUIV_STAGE=synth"
+step equivalence_metal make metal-top METAL_TARGETS="equiv EQUIV_STAGE=final"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

@@ -319,6 +319,29 @@ PY
 else
     fail "metal check: $metal_def, $metal_nets or $metal_start is missing, so none of its cases ran"
 fi
+
+# Equivalence of the metal netlist with the patched RTL, on a copy whose
+# status[9] flop has lost its reset term. It runs last, since it leaves
+# its own outputs in the metal top's equivalence folder.
+metal_netlist=$build/metal/mde_top/final.v
+if [ -f "$metal_netlist" ]; then
+    awk '/spare_g17_aoi21 \(/ { found = 1 } found && /\.B\(net2850\)/ { sub(/\.B\(net2850\)/, ".B(spare_g17_low)"); found = 0; cut = 1 }
+         { print } END { exit !cut }' "$metal_netlist" > "$scratch/metal_reset.v"
+    if [ $? -ne 0 ]; then
+        fail "equivalence metal reset term removed: the case was not made"
+    else
+        make -C "$root" metal-top METAL_TARGETS="equiv EQUIV_STAGE=final EQUIV_NETLIST=$scratch/metal_reset.v" \
+            > "$scratch/metal_equiv.log" 2>&1
+        if [ $? -ne 0 ] && grep -q "not equivalent" "$scratch/metal_equiv.log"; then
+            pass "equivalence metal reset term removed"
+        else
+            fail "equivalence metal reset term removed: not found different"
+            tail -20 "$scratch/metal_equiv.log" | sed 's/^/      /'
+        fi
+    fi
+else
+    fail "equivalence metal: $metal_netlist is missing, so its case did not run"
+fi
 fi  # layouts
 
 if [ "$selection" != layouts ]; then
