@@ -1934,8 +1934,10 @@ which need no build, and ``--cases layouts`` only the cases cut from the
 built layouts; CI runs the first before any layout is built and the second
 after the metal stage of release 1.3. The layout cases also run the metal
 check (14.4) on the metal top, on a copy with one fill cell moved by a
-site and on a copy with one unlisted net's wire moved, and fail when the
-metal top is missing. Each of the other checks was seen to fail on a
+site and on a copy with one unlisted net's wire moved, and the
+equivalence check (14.5) on a copy of the metal netlist whose
+``status[9]`` flop has lost its reset term. They fail when the metal top
+is missing. Each of the other checks was seen to fail on a
 planted fault (run record r027, and run r045 for the clock-gate run).
 
 12. Release 1.1 ECO
@@ -2343,24 +2345,20 @@ the stage lists.
 
 The project's own checks on the metal top are the metal check, the
 floorplan check, the rules, the SLVT share, scan shift through every
-chain, the four-state reset run on the netlist, flat timing, and the drop
-added per rail. The equivalence check proves the resynthesized netlist
-equal to the patched RTL. The same check on the metal netlist itself
-does not decide (14.6).
+chain, the four-state reset run on the netlist, flat timing, the drop
+added per rail, and the equivalence check of both the resynthesized
+netlist and the metal netlist with the patched RTL.
 
-14.6 Open
----------
-
-The equivalence checker does not decide the metal netlist against the
-patched RTL: with the hints of the release 1.3 synthesis one point
-(``engine_rdata[9]``) is left undecided, with those of release 1.1 three
-(bits 0, 1 and 9), and without hints, or with the reset named, it finds
-no relation between the registers within its budget (run r055). It
-relates registers by name or behaviour, and the two spare flops that
-hold ``status_set[9]`` and ``status[9]`` have neither the RTL's names nor
-behaviour that random runs reach. This check is therefore unmet and
-stays out of ``make signoff``, which proves the resynthesized netlist
-instead; ``make metal-top METAL_TARGETS="equiv EQUIV_STAGE=final"`` runs
-it and fails. Sign-off's own equivalence check (equiv), which compares
-the metal netlist with the resynthesized one, passes, as does its
-gate-level run of the bench on the metal netlist (gatesim).
+The equivalence checker relates registers by name or by behaviour. The
+two spare flops that hold ``status_set[9]`` and ``status[9]`` have
+neither the RTL's names nor behaviour that random runs reach, and
+without help it found no relation for them (run r055). The spare flops
+that stand for RTL registers are therefore listed in
+``flow/mde_top/metal_registers.tsv``, and for a layout stage of the metal
+top the check extends the hints of the resynthesis with one last stage:
+the compared netlist with those flops under the names that synthesis
+gave the registers. The checker believes no hint and proves every step
+of the chain, so the verdict is that of the metal netlist as laid out.
+It proves the metal netlist EQUIVALENT to the patched RTL in under 20 s
+(run r057), and finds a copy whose ``status[9]`` flop has lost its
+reset term NOT EQUIVALENT (a check-test case).
