@@ -1314,7 +1314,7 @@ release 1.0 in one of these ten draws has one of the answers below.
 * Listed: no legal traffic was found that shows it. The reason is given
   with its probe, a temporary counter on the mutated condition's
   differing case in a copy of the RTL, run over all twelve runs, and
-  with the proof tried. A proof under assumptions E1 to E8 (below) is
+  with the proof tried. A proof under assumptions E1 to E9 (below) is
   decided only for the module named and under those assumptions, so it
   supports the reason and is not counted as a proof of the mutant. A
   reason marked "argument" rests on reasoning over the RTL and the
@@ -1322,6 +1322,11 @@ release 1.0 in one of these ten draws has one of the answers below.
 
 Sign-off builds mutants from the RTL without its assertions, so only the
 bench's own checks catch them. The answers are listed below by draw.
+"metal N" names the draw of seed N of the release 1.3 RTL at the top
+(``signoff/mde_top_metal.toml``), whose bench holds the queues case
+(tests, section 4.4); seeds 1 to 4 of that RTL leave the survivors of
+the 1.0 top, and seeds 5 and 6 the seven rows at the end of the table
+(run r059).
 
 +----------------+------------------------------+--------------------------------------------------------+
 | draw, mutant   | mutation                     | answer                                                 |
@@ -1707,6 +1712,57 @@ bench's own checks catch them. The answers are listed below by draw.
 |                |                              | top_4_107_dprove and top_4_107_one_edge, with probe    |
 |                |                              | top_4_107_probe.                                       |
 +----------------+------------------------------+--------------------------------------------------------+
+| metal 5, 11    | bit 2 of count - 1 inverted  | Killed by offsets, with the queues case of release     |
+|                | in the write index of        | 1.3: "summary A of CTU 2: expected 8002000000000b29    |
+|                | partition 2's message queue  | (split 0 flags 000 cost 2857) got 800200b40000e674". A |
+|                | (mde_message_queue.sv, line  | push in the cycle of a pop is lost, and no run had     |
+|                | 33)                          | such a cycle before the case.                          |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 5, 18    | distortion gate enable of    | Clock-gate run.                                        |
+|                | partition 0 stuck at 1       |                                                        |
+|                | (mde_clock_gate.sv, line 12) |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 6, 90    | open_loaded stuck at 1 in    | Listed. It differs only while the open CTU's source    |
+|                | admit_change of partition 0  | bank is empty and the next one is loaded, which the    |
+|                | (mde_candidate_sequencer.sv, | fill order (E7) and the release of a bank (E9)         |
+|                | line 84)                     | exclude. Probe: 0 cycles. Sequencer miter under E1 to  |
+|                |                              | E7 and E9, ABC pdr: passes in 23 s; under E1 to E6     |
+|                |                              | bmc3 finds a difference at frame 3. Rerun by make      |
+|                |                              | proofs as metal_6_90 and metal_6_90_free, with probe   |
+|                |                              | metal_6_90_probe.                                      |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 6, 92    | '|column_update' stuck at 1  | Clock-gate run.                                        |
+|                | in the window accumulator's  |                                                        |
+|                | busy, partition 2            |                                                        |
+|                | (mde_window_accumulator.sv,  |                                                        |
+|                | line 371)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 6, 95    | ctu_verdict stuck at 1 as    | Listed. The entry written in every cycle is a free one |
+|                | the write condition of       | unless four outputs wait, and the top holds each CTU   |
+|                | partition 2's output queue   | verdict until the partition's previous output has been |
+|                | (mde_slot_manager.sv, line   | read out (as partition 1, 97). Probe: output count     |
+|                | 203)                         | never above 1. Slot manager miter with a CTU verdict   |
+|                |                              | only while no output waits, ABC pdr: passes in 61 s;   |
+|                |                              | without that bound a difference at frame 11. Rerun by  |
+|                |                              | make proofs as metal_6_95 and metal_6_95_four, with    |
+|                |                              | probe metal_6_95_probe.                                |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 6, 97    | shift of entry 4 into entry  | Killed by offsets, with the queues case of release     |
+|                | 3 of partition 0's share     | 1.3: "reconstruction CTU 0 quadrant 0 beat 0: expected |
+|                | queue held off               | 89a2689a... got 896278a2...". It shows only with five  |
+|                | (mde_slot_manager.sv, line   | shares queued, which no earlier case gave partition 0. |
+|                | 129)                         |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 6, 103   | reset term of the front gate | Listed, as partition 4, 6. The front registers have no |
+|                | enable removed in partition  | reset, and each is read only after a load that follows |
+|                | 0 (mde_window_pipe.sv, line  | the reset, so a reset that leaves them unclocked       |
+|                | 32)                          | changes nothing (argument). Probe: the front clock is  |
+|                |                              | off in 1,294 of 1,307 reset cycles, and the mutated    |
+|                |                              | copy passes all twelve runs in the four-state          |
+|                |                              | simulator. Window pipe miter, ABC pdr: undecided at    |
+|                |                              | 900 s (frame 17). Rerun by make proofs                 |
+|                |                              | PROOF_ONLY=metal_6_103, with probe metal_6_103_probe.  |
++----------------+------------------------------+--------------------------------------------------------+
 
 The proofs ran on the RTL read by Yosys, with every clock gate turned
 into the load enable of the registers behind it and ``scan_en`` held at
@@ -1736,19 +1792,26 @@ them use are listed below.
 | E8   | each D arrives within 16 cycles of its candidate's last beat, the  |
 |      | bound that the RTL asserts (4.4)                                   |
 +------+--------------------------------------------------------------------+
+| E9   | a released source bank is empty in the next cycle                  |
++------+--------------------------------------------------------------------+
 
 E1 is a rule of the interface. E2 to E5 are kept by the partition's own
 logic, E6 and E7 by the top, and E8 by the window pipe. They were probed
 over the twelve runs and were never broken, but the proofs do not
-establish them.
+establish them. E9 is kept by the source banks, which clear a released
+bank's loaded flag unless a fill ends in the same cycle, and such a fill
+would break the RTL assertion that no spine beat enters a loaded bank.
+E9 was not probed on its own.
 
 Every attempt and probe named in the table is kept with its mutated copy
 of the RTL as a patch, and ``make proofs`` reruns each at its stated
 bound. Where a rerun gives another result than the table, run r047 says
 so, and the table keeps the result of the attempt it cites. In the one
 full rerun (run r047, section 5), 67 of the 78 entries gave the stated
-result and 11 did not, and ``make proofs`` fails on those 11. They are
-listed misses:
+result and 11 did not, and ``make proofs`` fails on those 11. The eight
+entries of release 1.3 (metal_6_90, metal_6_95, metal_6_103 and their
+variants and probes) each gave the stated result in their own run (run
+r059), and have not yet run in a full rerun. The 11 are listed misses:
 
 * Proof attempts not reproduced: partition default 97 under E1 to E6
   (part_0_97_events: induction fails at depth 6); partition 4, 107

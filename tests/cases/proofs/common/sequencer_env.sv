@@ -1,8 +1,8 @@
 // ============================================================================
-// sequencer_env.sv    Assumptions E1 to E7 on the sequencer's inputs
+// sequencer_env.sv    Assumptions E1 to E9 on the sequencer's inputs
 // ============================================================================
 
-// Each assumption is compiled in by its macro (E1 to E7). OUTPUTS_TOP
+// Each assumption is compiled in by its macro (E1 to E7, E9). OUTPUTS_TOP
 // bounds the output count by 1 instead of 4 under E6.
 module sequencer_env (
   input  logic         clk,
@@ -101,6 +101,13 @@ module sequencer_env (
         assume (output_count == 3'd0);
       end else if (output_count > was_output_count) begin
         assume (was_verdict && output_count == was_output_count + 3'd1);
+      end
+`endif
+`ifdef E9
+      // E9: a released source bank is empty in the next cycle, since the
+      // source banks clear its flag and never fill a loaded bank
+      if (was_release && was_reset_n) begin
+        assume (!source_loaded[was_release_bank]);
       end
 `endif
 `ifdef E7
