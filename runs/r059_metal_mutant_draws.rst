@@ -237,3 +237,16 @@ the resets.
   are committed in ``tests/cases/queues`` of the checkout.
 - Proofs 90 and 95 are decided only at module level under their
   assumptions, so both mutants stay Listed.
+
+6. Sign-off groups with the new bench
+=====================================
+
+At commit bc723f7, whose release 1.3 patch holds the queues case, the
+groups that read the bench were run on the development build of run
+r057 (``signoff run signoff/mde_top_metal.toml --only
+lock,design,bench,coverage,mutants,gatesim``). All six passed: the
+twelve runs each give BENCH PASS, the offsets run now takes 11,175 cycles
+(0.19 s), the default draw catches 30 of 30 and 20 of 20, coverage reads
+99.87% of lines and 99.43% of branches, and the gate-level runs on the
+metal netlist pass. The layout of release 1.3 does not change with the
+bench, and no whole sign-off was run at this commit.
