@@ -63,3 +63,5 @@ r054a,2026-12-23,1102541,mde_partition_spares,final (clean build of release 1.2;
 r054b,2026-12-23,1102541,mde_top_spares,final (clean build of release 1.2; sign-off PASS; own checks PASS),13.7,0.0,10.0,0,0,5660.0,37010
 r055,2026-12-23,62a1fbe,mde_top_metal,final (metal-only ECO of release 1.3 on the spare top; sign-off PASS),13.8,0.0,10.0,0,0,5660.0,37010
 r057,2026-12-24,79253c0,mde_top_metal,final (empty build; equivalence of the metal netlist decided),13.8,0.0,10.0,0,0,5660.0,37010
+r058a,2026-12-24,5366669,mde_partition_spares,final (clean build of release 1.3; sign-off PASS; own checks PASS),15.3,0.0,8.9,0,0,7589.3,51459
+r058b,2026-12-24,5366669,mde_top_metal,final (clean build of release 1.3; sign-off PASS; own checks PASS),13.8,0.0,10.0,0,0,5660.0,37010
