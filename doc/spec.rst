@@ -2422,6 +2422,6 @@ top the check extends the hints of the resynthesis with one last stage:
 the compared netlist with those flops under the names that synthesis
 gave the registers. The checker believes no hint and proves every step
 of the chain, so the verdict is that of the metal netlist as laid out.
-It proves the metal netlist EQUIVALENT to the patched RTL in under 20 s
-(run r057), and finds a copy whose ``status[9]`` flop has lost its
+It proves the metal netlist EQUIVALENT to the patched RTL in about 20 s
+(runs r057 and r058), and finds a copy whose ``status[9]`` flop has lost its
 reset term NOT EQUIVALENT (a check-test case).
