@@ -250,3 +250,37 @@ twelve runs each give BENCH PASS, the offsets run now takes 11,175 cycles
 99.87% of lines and 99.43% of branches, and the gate-level runs on the
 metal netlist pass. The layout of release 1.3 does not change with the
 bench, and no whole sign-off was run at this commit.
+
+7. Seeds 17 to 24
+=================
+
+Eight more draws were made at commit e960ad1, whose bench holds the
+queues case, four at a time on 3 cores each. The counts below take the
+first 30 mutants of all kinds and the first 20 of control logic, as
+sign-off does.
+
++------+------+------------+------------+----------------------------------+
+| seed | rows | all        | control    | survivors                        |
++======+======+============+============+==================================+
+| 17   | 51   | 27 of 30   | 17 of 20   | 12, 17, 29, 101, 105             |
++------+------+------------+------------+----------------------------------+
+| 18   | 50   | 26 of 30   | 19 of 20   | 10, 16, 17, 26, 92               |
++------+------+------------+------------+----------------------------------+
+| 19   | 51   | 24 of 30   | 17 of 20   | 9, 10, 12, 19, 20, 28, 99, 107   |
++------+------+------------+------------+----------------------------------+
+| 20   | 51   | 27 of 30   | 14 of 20   | 8, 13, 18, 99, 102, 106, 108,    |
+|      |      |            |            | 109                              |
++------+------+------------+------------+----------------------------------+
+| 21   | 52   | 27 of 30   | 15 of 20   | 5, 13, 93, 97, 100, 109          |
++------+------+------------+------------+----------------------------------+
+| 22   | 50   | 28 of 30   | 18 of 20   | 4, 21, 97, 105                   |
++------+------+------------+------------+----------------------------------+
+| 23   | 51   | 25 of 30   | 18 of 20   | 1, 6, 14, 21, 27, 107            |
++------+------+------------+------------+----------------------------------+
+| 24   | 51   | 27 of 30   | 15 of 20   | 4, 12, 19, 93, 96, 99, 104       |
++------+------+------------+------------+----------------------------------+
+
+Seeds 19 and 23 fail the bar of all kinds (80% and 83.3%, against 85%),
+and every other draw passes both bars. No mutant of these draws lies on
+a line that release 1.3 changed. Over the default draw and seeds 1 to
+24, no drawn mutant has touched the logic that release 1.3 adds.
