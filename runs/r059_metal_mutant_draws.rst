@@ -255,29 +255,28 @@ bench, and no whole sign-off was run at this commit.
 =================
 
 Eight more draws were made at commit e960ad1, whose bench holds the
-queues case, four at a time on 3 cores each. The counts below take the
-first 30 mutants of all kinds and the first 20 of control logic, as
-sign-off does.
+queues case, four at a time on 3 cores each. The counts are those that
+sign-off reports for its bars.
 
 +------+------+------------+------------+----------------------------------+
 | seed | rows | all        | control    | survivors                        |
 +======+======+============+============+==================================+
-| 17   | 51   | 27 of 30   | 17 of 20   | 12, 17, 29, 101, 105             |
+| 17   | 51   | 27 of 30   | 18 of 20   | 12, 17, 29, 101, 105             |
 +------+------+------------+------------+----------------------------------+
 | 18   | 50   | 26 of 30   | 19 of 20   | 10, 16, 17, 26, 92               |
 +------+------+------------+------------+----------------------------------+
-| 19   | 51   | 24 of 30   | 17 of 20   | 9, 10, 12, 19, 20, 28, 99, 107   |
+| 19   | 51   | 24 of 30   | 18 of 20   | 9, 10, 12, 19, 20, 28, 99, 107   |
 +------+------+------------+------------+----------------------------------+
-| 20   | 51   | 27 of 30   | 14 of 20   | 8, 13, 18, 99, 102, 106, 108,    |
+| 20   | 51   | 27 of 30   | 15 of 20   | 8, 13, 18, 99, 102, 106, 108,    |
 |      |      |            |            | 109                              |
 +------+------+------------+------------+----------------------------------+
-| 21   | 52   | 27 of 30   | 15 of 20   | 5, 13, 93, 97, 100, 109          |
+| 21   | 52   | 28 of 30   | 16 of 20   | 5, 13, 93, 97, 100, 109          |
 +------+------+------------+------------+----------------------------------+
 | 22   | 50   | 28 of 30   | 18 of 20   | 4, 21, 97, 105                   |
 +------+------+------------+------------+----------------------------------+
-| 23   | 51   | 25 of 30   | 18 of 20   | 1, 6, 14, 21, 27, 107            |
+| 23   | 51   | 25 of 30   | 19 of 20   | 1, 6, 14, 21, 27, 107            |
 +------+------+------------+------------+----------------------------------+
-| 24   | 51   | 27 of 30   | 15 of 20   | 4, 12, 19, 93, 96, 99, 104       |
+| 24   | 51   | 27 of 30   | 16 of 20   | 4, 12, 19, 93, 96, 99, 104       |
 +------+------+------------+------------+----------------------------------+
 
 Seeds 19 and 23 fail the bar of all kinds (80% and 83.3%, against 85%),
