@@ -1325,8 +1325,13 @@ bench's own checks catch them. The answers are listed below by draw.
 "metal N" names the draw of seed N of the release 1.3 RTL at the top
 (``signoff/mde_top_metal.toml``), whose bench holds the queues case
 (tests, section 4.4); seeds 1 to 4 of that RTL leave the survivors of
-the 1.0 top, and seeds 5 and 6 the seven rows at the end of the table
-(run r059).
+the 1.0 top, and seeds 5 and 6 seven rows near the end of the table
+(run r059). The last rows answer survivors of seeds 13 to 21 with the
+register port and decision order checks of release 1.3 (tests, section
+4.5). "focus N" names the draw of seed N of the configuration that
+keeps every module but the combiner, the register port and the top out
+of the draw (``signoff/mde_top_metal_focus.toml``, run r061), whose
+survivors on the release 1.3 change are answered there too.
 
 +----------------+------------------------------+--------------------------------------------------------+
 | draw, mutant   | mutation                     | answer                                                 |
@@ -1762,6 +1767,50 @@ the 1.0 top, and seeds 5 and 6 the seven rows at the end of the table
 |                |                              | simulator. Window pipe miter, ABC pdr: undecided at    |
 |                |                              | 900 s (frame 17). Rerun by make proofs                 |
 |                |                              | PROOF_ONLY=metal_6_103, with probe metal_6_103_probe.  |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 13, 19   | '!reg_ack' stuck at 1 in the | Killed by tables, with the slow requester of release   |
+|                | host's start of an access    | 1.3: "reg_ack fell while reg_req is high for the       |
+|                | (mde_register_host.sv, line  | request to 006".                                       |
+|                | 60)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 16, 2    | bit 56 of the shadow weights | Killed by tables, with the weight read-back of release |
+|                | stuck at 0 in the register   | 1.3: "read 017: expected 00000087 got 00000086".       |
+|                | read (mde_register_port.sv,  |                                                        |
+|                | line 189)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 16, 13   | bit 30 of reg_rdata stuck at | Killed by tables, with reg_rdata checked in every      |
+|                | 0 after the first            | cycle of reg_ack: "read 004: reg_rdata changed from    |
+|                | acknowledge cycle            | 4d444502 to 0d444502 while reg_ack is high".           |
+|                | (mde_register_host.sv, line  |                                                        |
+|                | 78)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 18, 17   | reset of the host's          | Killed by reset_reg, with rst_reg_n during an ID read  |
+|                | acknowledge synchronizer     | of release 1.3: "reg_rdata 4d444502 during             |
+|                | removed, which holds         | rst_reg_n".                                            |
+|                | reg_rdata through rst_reg_n  |                                                        |
+|                | (mde_register_host.sv, line  |                                                        |
+|                | 64)                          |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 19, 9    | own_records stuck at 1, so   | Killed by backpressure, with the summary order check   |
+|                | every summary is held behind | and stall of release 1.3: "best-update record          |
+|                | waiting records              | 4003202c004cb008 of CTU 3 left ahead of the waiting    |
+|                | (mde_decision_emitter.sv,    | summary of CTU 2".                                     |
+|                | line 181)                    |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| metal 21, 13   | bit 103 of the shadow        | Killed by tables, with the weight read-back of release |
+|                | weights inverted in the      | 1.3: "read 01c: expected 000000c3 got 00000043".       |
+|                | register read (line 189)     |                                                        |
++----------------+------------------------------+--------------------------------------------------------+
+| focus 49, 4    | host_addr[11] stuck at 0 in  | Killed by tables, with the address sweep of release    |
+|                | the ID select                | 1.3: "read 804: expected 00000000 got 4d444502".       |
+|                | (mde_register_port.sv, line  | Drawn by signoff/mde_top_metal_focus.toml (run         |
+|                | 75)                          | r061).                                                 |
++----------------+------------------------------+--------------------------------------------------------+
+| focus 59, 22   | host_addr[10] stuck at 0 in  | Killed by tables, as focus 49, 4: "read 404: expected  |
+|                | the ID select (line 75)      | 00000000 got 4d444502".                                |
++----------------+------------------------------+--------------------------------------------------------+
+| focus 95, 20   | host_addr[5] stuck at 0 in   | Killed by tables, as focus 49, 4: "read 024: expected  |
+|                | the ID select (line 75)      | 00000000 got 4d444502".                                |
 +----------------+------------------------------+--------------------------------------------------------+
 
 The proofs ran on the RTL read by Yosys, with every clock gate turned

@@ -111,7 +111,9 @@ Every mutant on the new bits (STATUS bit 9, its clear, its raise term and
 its read) is caught. The three survivors make the ID answer at a second
 address (0x804, 0x404 or 0x024). The Johor-MDE Interface, section 7.2,
 requires reads of any address outside the map to return 0, and no bench
-run reads such an address. No mutant fell on bits 0 and 1 of the ID
+run read such an address. The tables run of the release 1.3 bench now
+reads every unmapped address one bit away from a single register, and
+fails on all three (run r062). No mutant fell on bits 0 and 1 of the ID
 constant themselves.
 
 The other survivors of these draws lie in the combiner and the register
@@ -135,6 +137,6 @@ are listed misses in the Johor-MDE Specification, section 11.2.
 5. Open
 =======
 
-The three survivors of section 3 have no bench answer in this run. The
-bars of sign-off are still judged only on the draws of the sign-off
-configuration, where seeds 19 and 23 stay under the bar of all kinds.
+The bars of sign-off are judged only on the draws of the sign-off
+configuration. The survivors of these draws outside the change were not
+examined.
