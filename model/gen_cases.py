@@ -337,6 +337,23 @@ def case_offsets():
     return builder
 
 
+def case_queues():
+    """Five shares on every stream, and no quadrant candidate.
+
+    The testbench starts each CTU on one stream while the others wait, so
+    that the partition of that stream holds five unresolved shares when the
+    first verdict comes. Every share is a new best and is kept, and the
+    unsplit candidate of the fifth share wins. The source comes from its own
+    generator, and no item draws a random number when planned.
+    """
+    builder = CaseBuilder("queues", 505)
+    for index in range(4):
+        plan = builder.add_ctu(source=natural_source(np.random.default_rng(506 + index)))
+        for q in range(4):
+            plan.items[q] = [share(("noise", amplitude), rate=20) for amplitude in (24, 12, 6, 3, 1)]
+    return builder
+
+
 def case_early():
     builder = CaseBuilder("early", 404)
     for _ in range(4):
@@ -679,7 +696,7 @@ def all_cases():
     reset_a, committed = case_reset_a()
     return [case_workload(), case_backpressure(), case_offsets(), case_early(), case_tables(),
             reset_a, case_reset_b(committed), case_reset_reg(), case_errors(), case_pause(),
-            case_mix("mix_a", 1111), case_mix("mix_b", 1212), case_ahead()]
+            case_mix("mix_a", 1111), case_mix("mix_b", 1212), case_ahead(), case_queues()]
 
 
 def main():

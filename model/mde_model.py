@@ -23,6 +23,9 @@ SEQ_BIT = 188
 MODE_LSB = 176
 RATE_LSB = 160
 
+# Best-update record flag under ETHRESH
+BELOW_BIT = 44
+
 # Error and status flags of summary beat A
 FLAG_SEQUENCE = 0
 FLAG_ORPHAN = 4
@@ -177,6 +180,12 @@ def saturate(cost):
     return min(cost, COST_MAX)
 
 
+def below(cost, threshold, unsplit):
+    """Flag of a best-update record: cost under ETHRESH, or under 4 x ETHRESH if unsplit."""
+    limit = saturate(4 * threshold) if unsplit else threshold
+    return int(saturate(cost) < limit)
+
+
 # ----------------------------------------------------------------------------
 # Stream parsing
 # ----------------------------------------------------------------------------
@@ -246,9 +255,10 @@ def summary_beats(ctu, split, flags, cost, modes):
     return beat_a, beat_b
 
 
-def update_record(ctu, quadrant, unsplit, mode, cost):
+def update_record(ctu, quadrant, unsplit, mode, cost, threshold=0):
     return ((0b01 << 62) | ((ctu & CTU_INDEX_MASK) << 48) | (quadrant << 46)
-            | (int(unsplit) << 45) | ((mode & 0xFFF) << 32) | saturate(cost))
+            | (int(unsplit) << 45) | (below(cost, threshold, unsplit) << BELOW_BIT)
+            | ((mode & 0xFFF) << 32) | saturate(cost))
 
 
 class CtuResult:

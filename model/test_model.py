@@ -84,6 +84,51 @@ class CandidateCost(unittest.TestCase):
         self.assertEqual(model.distortion(source, recon, UNIT_WEIGHTS), 67 * 64)
 
 
+class BelowFlag(unittest.TestCase):
+    def test_quadrant_edges(self):
+        # ETHRESH 1000: only a cost of 999 or less is below
+        self.assertEqual(model.below(999, 1000, False), 1)
+        self.assertEqual(model.below(1000, 1000, False), 0)
+        self.assertEqual(model.below(1001, 1000, False), 0)
+
+    def test_unsplit_edges(self):
+        # ETHRESH 1000 gives an unsplit limit of 4000
+        self.assertEqual(model.below(3999, 1000, True), 1)
+        self.assertEqual(model.below(4000, 1000, True), 0)
+        self.assertEqual(model.below(4001, 1000, True), 0)
+        self.assertEqual(model.below(1500, 1000, True), 1)
+        self.assertEqual(model.below(1500, 1000, False), 0)
+
+    def test_zero_threshold(self):
+        for unsplit in (False, True):
+            self.assertEqual(model.below(0, 0, unsplit), 0)
+            self.assertEqual(model.below(model.COST_MAX, 0, unsplit), 0)
+
+    def test_unsplit_limit_saturates(self):
+        # 0x3FFFFFFF x 4 = 0xFFFFFFFC still fits
+        self.assertEqual(model.below(0xFFFFFFFB, 0x3FFFFFFF, True), 1)
+        self.assertEqual(model.below(0xFFFFFFFC, 0x3FFFFFFF, True), 0)
+        # 2^30 x 4 = 2^32 is taken as 2^32 - 1, which a saturated cost is not below
+        self.assertEqual(model.below(0xFFFFFFFE, 1 << 30, True), 1)
+        self.assertEqual(model.below(0xFFFFFFFF, 1 << 30, True), 0)
+        # (2^30 + 5) x 4 would wrap to 20 in 32 bits
+        self.assertEqual(model.below(100, (1 << 30) + 5, True), 1)
+        self.assertEqual(model.below(0xFFFFFFFE, 0xFFFFFFFF, True), 1)
+        self.assertEqual(model.below(0xFFFFFFFE, 0xFFFFFFFF, False), 1)
+        self.assertEqual(model.below(0xFFFFFFFF, 0xFFFFFFFF, False), 0)
+
+    def test_saturated_cost(self):
+        # a 35-bit J is compared as its saturated field
+        self.assertEqual(model.below(1 << 33, 0xFFFFFFFF, False), 0)
+
+    def test_record_bit(self):
+        record = model.update_record(3, 2, False, 0x155, 999, threshold=1000)
+        self.assertEqual(record >> 44 & 1, 1)
+        self.assertEqual(record & ~(1 << 44), model.update_record(3, 2, False, 0x155, 999))
+        self.assertEqual(model.update_record(3, 0, True, 0x155, 4000, threshold=1000) >> 44 & 1, 0)
+        self.assertEqual(model.update_record(3, 0, True, 0x155, 999) >> 44 & 1, 0)
+
+
 class Engine(unittest.TestCase):
     def make_stream(self, specs):
         beats = []

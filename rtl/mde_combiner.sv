@@ -41,7 +41,7 @@ module mde_combiner (
   output logic [63:0]      summary_a,
   output logic [63:0]      summary_b,
 
-  output logic [8:0]       status_set
+  output logic [9:0]       status_set
 );
 
   // ==========================================================================
@@ -674,15 +674,18 @@ module mde_combiner (
   // ==========================================================================
 
   // Compare results, orphan drops and CTU verdicts never meet in one cycle
+  // Bit 9 comes from pick_a[41], the saturation bit of the summary itself,
+  // so it needs no flop of its own in pick_flags.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       share_verdict <= 4'd0;
       ctu_verdict <= 1'b0;
-      status_set <= 9'd0;
+      status_set <= 10'd0;
     end else begin
       share_verdict <= sum_valid ? 4'hF : orphan_pop;
       ctu_verdict <= decision_write;
-      status_set <= {decision_write && pick_flags[8],
+      status_set <= {decision_write && pick_a[41],
+                     decision_write && pick_flags[8],
                      orphan_pop | (decision_write ? pick_flags[7:4] : 4'd0),
                      decision_write ? pick_flags[3:0] : 4'd0};
     end

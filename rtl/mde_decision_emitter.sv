@@ -29,6 +29,9 @@ module mde_decision_emitter (
   input  logic             dec_ready,
   output logic [63:0]      dec_data,
 
+  // Early termination threshold
+  input  logic [31:0]      early_threshold,
+
   output logic [31:0]      ctu_count
 );
 
@@ -66,12 +69,37 @@ module mde_decision_emitter (
     end
   end
 
+  // Early termination flag
+  // A record is compared with the threshold when it arrives, a cycle after
+  // its cost left a register, which keeps the compare off the long pick path
+  // to the port. An unsplit record is compared with four times the
+  // threshold, saturated at 2^32-1. Below the saturation that is the cost
+  // without its two low bits against the threshold, so no shifted copy of
+  // the threshold stands in front of the compare.
+  logic [4:0] arrive_below;
+  logic [4:0] waiting_below;
+  logic       unsplit_saturated;
+
+  assign unsplit_saturated = early_threshold[31:30] != 2'd0;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      arrive_below[k] = arrive_cost[k] < early_threshold;
+    end
+    if (unsplit_saturated) begin
+      arrive_below[4] = arrive_cost[4] != 32'hFFFF_FFFF;
+    end else begin
+      arrive_below[4] = arrive_cost[4][31:2] < early_threshold[29:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       if (arrive[k]) begin
         waiting_ctu[k] <= arrive_ctu[k];
         waiting_mode[k] <= arrive_mode[k];
         waiting_cost[k] <= arrive_cost[k];
+        waiting_below[k] <= arrive_below[k];
       end
     end
   end
@@ -234,7 +262,7 @@ module mde_decision_emitter (
     end else if (summary_eligible) begin
       dec_data <= head_a;
     end else begin
-      dec_data <= {2'b01, waiting_ctu[pick], pick == 3'd4 ? 2'd0 : pick[1:0], pick == 3'd4, 1'b0,
+      dec_data <= {2'b01, waiting_ctu[pick], pick == 3'd4 ? 2'd0 : pick[1:0], pick == 3'd4, waiting_below[pick],
                    waiting_mode[pick], waiting_cost[pick]};
     end
   end

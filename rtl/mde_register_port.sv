@@ -17,12 +17,15 @@ module mde_register_port (
   output logic [31:0]  engine_rdata,
 
   // Engine status
-  input  logic [8:0]   status_set,
+  input  logic [9:0]   status_set,
   input  logic [31:0]  ctu_count,
 
   // Committed tables
   output logic [15:0]  committed_lambda,
-  output logic [127:0] committed_weights
+  output logic [127:0] committed_weights,
+
+  // Early termination threshold
+  output logic [31:0]  early_threshold
 );
 
   // Request synchronizer
@@ -60,6 +63,7 @@ module mde_register_port (
   logic select_status;
   logic select_count;
   logic select_id;
+  logic select_threshold;
   logic select_weight;
   logic select_lambda_active;
   logic select_weight_active;
@@ -69,6 +73,7 @@ module mde_register_port (
   assign select_status = host_addr == 12'h002;
   assign select_count = host_addr == 12'h003;
   assign select_id = host_addr == 12'h004;
+  assign select_threshold = host_addr == 12'h005;
   assign select_weight = host_addr[11:4] == 8'h01;
   assign select_lambda_active = host_addr == 12'h020;
   assign select_weight_active = host_addr[11:4] == 8'h03;
@@ -134,16 +139,27 @@ module mde_register_port (
     end
   end
 
+  // Early termination threshold
+  // It loads through an enable on ungated flops, so it adds no clock gate
+  // to the tree. Like the tables it is cleared only by both resets.
+  always_ff @(posedge clk) begin
+    if (table_reset) begin
+      early_threshold <= 32'd0;
+    end else if (write && select_threshold) begin
+      early_threshold <= host_wdata;
+    end
+  end
+
   // Sticky status
   // A flag raised in the cycle of a clear stays set.
-  logic [8:0] status;
-  logic [8:0] status_clear;
+  logic [9:0] status;
+  logic [9:0] status_clear;
 
-  assign status_clear = (write && select_status) ? host_wdata[8:0] : 9'd0;
+  assign status_clear = (write && select_status) ? host_wdata[9:0] : 10'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status <= 9'd0;
+      status <= 10'd0;
     end else begin
       status <= (status & ~status_clear) | status_set;
     end
@@ -158,13 +174,16 @@ module mde_register_port (
       read_value = {16'd0, shadow_lambda};
     end
     if (select_status) begin
-      read_value = {23'd0, status};
+      read_value = {22'd0, status};
     end
     if (select_count) begin
       read_value = ctu_count;
     end
     if (select_id) begin
-      read_value = 32'h4D44_4501;
+      read_value = 32'h4D44_4502;
+    end
+    if (select_threshold) begin
+      read_value = early_threshold;
     end
     if (select_weight) begin
       read_value = {24'd0, shadow_weights[8*host_addr[3:0] +: 8]};

@@ -96,10 +96,11 @@ module mde_top (
   logic [31:0]  host_wdata;
   logic         engine_ack;
   logic [31:0]  engine_rdata;
-  logic [8:0]   status_set;
+  logic [9:0]   status_set;
   logic [31:0]  ctu_count;
   logic [15:0]  committed_lambda;
   logic [127:0] committed_weights;
+  logic [31:0]  early_threshold;
 
   mde_register_host u_register_host (
     .clk_reg      (clk_reg),
@@ -132,7 +133,8 @@ module mde_top (
     .status_set        (status_set),
     .ctu_count         (ctu_count),
     .committed_lambda  (committed_lambda),
-    .committed_weights (committed_weights)
+    .committed_weights (committed_weights),
+    .early_threshold   (early_threshold)
   );
 
   // ==========================================================================
@@ -422,6 +424,7 @@ module mde_top (
     .dec_valid            (dec_valid),
     .dec_ready            (dec_ready),
     .dec_data             (dec_data),
+    .early_threshold      (early_threshold),
     .ctu_count            (ctu_count)
   );
 

@@ -27,7 +27,7 @@ module mde_reset_check_tb;
   localparam logic [11:0] REG_CTU_COUNT     = 12'h003;
   localparam logic [11:0] REG_ID            = 12'h004;
   localparam logic [11:0] REG_LAMBDA_ACTIVE = 12'h020;
-  localparam logic [31:0] ID_VALUE          = 32'h4D44_4501;
+  localparam logic [31:0] ID_VALUE          = 32'h4D44_4502;
   localparam logic [31:0] LAMBDA_VALUE      = 32'h0000_0024;
 
   // ==========================================================================

@@ -17,6 +17,9 @@ module mde_tb;
   localparam int MAX_COSTS    = 1024;
   localparam int MAX_REQUESTS = 512;
   localparam int MAX_ERRORS   = 12;
+  localparam int MAX_CANDIDATES = MAX_BEATS / 96 + 1;
+  localparam int MAX_JUDGED     = 1024;
+  localparam int MAX_THRESHOLDS = 64;
   localparam longint MAX_CYCLES   = 40000;
   localparam longint LONG_CYCLES  = 100000;
   localparam longint STALL_CYCLES = 6000;
@@ -26,16 +29,39 @@ module mde_tb;
   localparam logic [11:0] REG_STATUS        = 12'h002;
   localparam logic [11:0] REG_CTU_COUNT     = 12'h003;
   localparam logic [11:0] REG_ID            = 12'h004;
+  localparam logic [11:0] REG_ETHRESH       = 12'h005;
+  localparam logic [11:0] REG_UNMAPPED      = 12'h006;
   localparam logic [11:0] REG_WEIGHT        = 12'h010;
   localparam logic [11:0] REG_LAMBDA_ACTIVE = 12'h020;
   localparam logic [11:0] REG_WEIGHT_ACTIVE = 12'h030;
-  localparam logic [31:0] ID_VALUE          = 32'h4D44_4501;
+  localparam logic [31:0] ID_VALUE          = 32'h4D44_4502;
 
   localparam logic [143:0] POWER_ON_TABLES = {{16{8'h80}}, 16'h0010};
 
   localparam int CHECK_NONE   = 0;
   localparam int CHECK_EQUAL  = 1;
   localparam int CHECK_EITHER = 2;
+
+  // Threshold aims: the relation of a chosen record's cost to ETHRESH, or to
+  // 4 x ETHRESH for an unsplit record
+  localparam int AIM_QUAD_EQUAL    = 0;
+  localparam int AIM_QUAD_BELOW    = 1;
+  localparam int AIM_QUAD_ABOVE    = 2;
+  localparam int AIM_UNSPLIT_EQUAL = 3;
+  localparam int AIM_UNSPLIT_BELOW = 4;
+  localparam int AIM_UNSPLIT_ABOVE = 5;
+  localparam int AIM_SATURATED     = 6;
+  localparam int AIM_KINDS         = 7;
+
+  // Record groups a run must reach, as bits of expected_groups
+  localparam int GROUP_WINDOW  = AIM_KINDS;
+  localparam int GROUP_DECIDED = AIM_KINDS + 1;
+  localparam int GROUP_DROPPED = AIM_KINDS + 2;
+  localparam int GROUP_PROMPT  = AIM_KINDS + 3;
+  localparam int GROUP_KINDS   = AIM_KINDS + 4;
+
+  // A last beat at most this many cycles after an ETHRESH acknowledge
+  localparam int PROMPT_CYCLES = 4;
 
   // ==========================================================================
   // Ports of the engine
@@ -137,7 +163,13 @@ module mde_tb;
   bit    closed_by_parity  [4][MAX_CTUS];
   int    update_start [MAX_CTUS * 5];
   int    update_end   [MAX_CTUS * 5];
-  logic [8:0] expected_status;
+  logic [9:0] expected_status;
+
+  // candidates of each stream, and those that each expected record follows
+  int    candidate_total   [4];
+  int    candidate_head    [4][MAX_CANDIDATES];
+  int    candidate_of_last [4][MAX_BEATS];
+  int    record_candidate  [MAX_UPDATES][4];
 
   // ==========================================================================
   // Run state
@@ -155,6 +187,7 @@ module mde_tb;
   // port drivers
   bit drivers_on;
   bit judging;
+  bit sweeping;
   bit strict_records;
   int case_generation;
 
@@ -177,6 +210,13 @@ module mde_tb;
   bit beat1_may_wait [4];
   int held_gap [4];
   longint closed_cycle [4][MAX_CTUS];
+
+  // Gaps of SWEEP_FIRST to SWEEP_FIRST + SWEEP_SPAN - 1 cycles after every
+  // last beat, in turn, while sweep_gaps is set
+  localparam int SWEEP_FIRST = 10;
+  localparam int SWEEP_SPAN  = 8;
+  bit sweep_gaps;
+  int sweep_count [4];
   int st_gap_pct;
 
   int recon_ready_pct;
@@ -210,12 +250,20 @@ module mde_tb;
   logic [63:0] dec_hold_data;
   longint summary_a_cycle [MAX_CTUS];
   int  records_ahead;
+
+  // Order of a waiting summary before best-update records. A summary is
+  // taken to wait SUMMARY_WAIT cycles after every stream closed its CTU.
+  localparam int SUMMARY_WAIT = 200;
+  longint dec_offer_cycle;
+  int  kind_latest [5];
+
   int  transfer_count;
   longint last_transfer_cycle;
   longint first_source_cycle;
   longint last_candidate_cycle;
   longint last_output_cycle;
   bit  x_reported;
+  realtime edge_time;
 
   // resets
   int  rst_low_samples;
@@ -248,6 +296,61 @@ module mde_tb;
   int reg_state;
   bit reg_ack_seen;
   int reg_wait;
+  int rq_threshold [MAX_REQUESTS];
+  realtime reg_ack_rise;
+
+  // A slow requester keeps reg_req high for up to reg_release_max - 1
+  // clk_reg cycles after it sees reg_ack (none at 0)
+  int reg_release_max;
+  int reg_release_wait;
+
+  // Clock edges in ps, for timing a request against the clk domain. They
+  // are counted, since Verilator rounds $realtime to the time unit.
+  localparam longint CLK_START_PS     = 1000;
+  localparam longint REG_START_PS     = 3217;
+  localparam longint REG_PERIOD_PS    = 10000;
+  longint clk_edge_ps;
+  int     reg_edges;
+  longint reg_edge_ps;
+
+  // A STATUS write raised so that the clk_reg edge clear_edge samples it,
+  // and a CTU whose source and streams are released in cycle release_cycle
+  logic [31:0] clear_mask;
+  int          clear_edge;
+  longint      clear_edge_cycle;
+  longint      clear_ack_cycle;
+  int          release_ctu;
+  longint      release_cycle;
+
+  // ETHRESH writes: raised, acknowledged (-1 before) and value. A write cut
+  // by rst_reg_n is not in force, and the read that decides it adds the
+  // value that holds from its acknowledge on.
+  logic [31:0] threshold_now;
+  int          threshold_total;
+  realtime     threshold_raise    [MAX_THRESHOLDS];
+  realtime     threshold_ack      [MAX_THRESHOLDS];
+  logic [31:0] threshold_value    [MAX_THRESHOLDS];
+  bit          threshold_in_force [MAX_THRESHOLDS];
+  bit          threshold_decided  [MAX_THRESHOLDS];
+  bit          threshold_dropped  [MAX_THRESHOLDS];
+  int          threshold_cut;
+  int          threshold_cuts;
+  logic [31:0] threshold_before_cut;
+
+  // best-update records judged for bit 44 at the end of the run
+  realtime     last_beat_time [4][MAX_CANDIDATES];
+  int          judged_total;
+  logic [63:0] judged_record [MAX_JUDGED];
+  realtime     judged_last   [MAX_JUDGED];
+  realtime     judged_leave  [MAX_JUDGED];
+  longint      judged_cycle  [MAX_JUDGED];
+  logic [31:0] choice [MAX_THRESHOLDS + 1];
+  int          choice_total;
+  int          choice_base;
+  int          aim_list [AIM_KINDS];
+  int          aim_total;
+  bit [GROUP_KINDS-1:0] expected_groups;
+  bit          groups_missed;
 
   // ==========================================================================
   // Messages
@@ -287,11 +390,12 @@ module mde_tb;
   // Random numbers, one generator per channel
   // ==========================================================================
 
-  localparam int CH_SOURCE = 0;
-  localparam int CH_STREAM = 1;
-  localparam int CH_RECON  = 2;
-  localparam int CH_DEC    = 3;
-  localparam int CH_SCENE  = 4;
+  localparam int CH_SOURCE   = 0;
+  localparam int CH_STREAM   = 1;
+  localparam int CH_RECON    = 2;
+  localparam int CH_DEC      = 3;
+  localparam int CH_SCENE    = 4;
+  localparam int CH_REGISTER = 5;
 
   function automatic int unsigned next_random(int channel);
     bit [31:0] x;
@@ -347,6 +451,8 @@ module mde_tb;
       candidates_in_ctu[q][c] = 0;
       closed_by_parity[q][c] = 1'b0;
     end
+    candidate_total[q] = 0;
+    for (int b = 0; b < MAX_BEATS; b++) candidate_of_last[q][b] = -1;
     while (i < stream_total[q]) begin
       word = stream_word(q, i);
       if (word[191]) begin
@@ -383,6 +489,11 @@ module mde_tb;
           beat_ctu[q][i + j] = ctu;
           beat_head[q][i + j] = (j == 0);
         end
+        if (candidate_total[q] < MAX_CANDIDATES) begin
+          candidate_head[q][candidate_total[q]] = i;
+          if (i + 95 < MAX_BEATS) candidate_of_last[q][i + 95] = candidate_total[q];
+          candidate_total[q]++;
+        end
         if (word[190]) begin
           if (i + 95 < MAX_BEATS) beat_closes[q][i + 95] = ctu;
           ctu++;
@@ -397,6 +508,98 @@ module mde_tb;
     if (i != stream_total[q] || ctu != ctu_total) begin
       fail($sformatf("case %s: stream %0d does not parse into %0d CTUs", case_name, q, ctu_total));
     end
+  endfunction
+
+  // Ties each expected record to the candidates it follows, by replaying
+  // the best compares on the candidate costs. costs.hex lists the candidates
+  // by CTU, then by stream in stream order.
+  function automatic void attach_record(int key, int candidates [4], longint cost, ref int made [MAX_CTUS * 5]);
+    int index;
+    index = update_start[key] + made[key];
+    if (index >= update_end[key] || updates_mem[index][31:0] != (cost > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : cost[31:0])) begin
+      fail($sformatf("case %s: record %0d of CTU %0d kind %0d does not follow from the costs", case_name,
+                     made[key], key / 5, key % 5));
+      return;
+    end
+    for (int q = 0; q < 4; q++) record_candidate[index][q] = candidates[q];
+    made[key]++;
+  endfunction
+
+  function automatic void link_records();
+    int made [MAX_CTUS * 5];
+    int next_candidate [4];
+    int share_count [4];
+    int share_candidate [4][MAX_CANDIDATES];
+    longint share_cost [4][MAX_CANDIDATES];
+    longint best [4];
+    longint best_unsplit;
+    longint total;
+    int candidates [4];
+    int ctu;
+    int q;
+    int number;
+    for (int k = 0; k < MAX_CTUS * 5; k++) made[k] = 0;
+    for (int i = 0; i < MAX_UPDATES; i++) record_candidate[i] = '{default: -1};
+    next_candidate = '{default: 0};
+    ctu = -1;
+    for (int i = 0; i <= cost_total; i++) begin
+
+      // unsplit compares of the CTU just read
+      if (ctu >= 0 && (i == cost_total || int'(costs_mem[i][61:48]) != ctu)) begin
+        number = share_count[0];
+        for (int p = 1; p < 4; p++) if (share_count[p] < number) number = share_count[p];
+        best_unsplit = -1;
+        for (int k = 0; k < number; k++) begin
+          total = 0;
+          for (int p = 0; p < 4; p++) begin
+            total += share_cost[p][k];
+            candidates[p] = share_candidate[p][k];
+          end
+          if (best_unsplit < 0 || total < best_unsplit) begin
+            best_unsplit = total;
+            attach_record(ctu * 5 + 4, candidates, total, made);
+          end
+        end
+      end
+      if (i == cost_total) break;
+      if (int'(costs_mem[i][61:48]) != ctu) begin
+        ctu = int'(costs_mem[i][61:48]);
+        share_count = '{default: 0};
+        best = '{default: -1};
+      end
+
+      // quadrant compares
+      q = int'(costs_mem[i][63:62]);
+      number = next_candidate[q]++;
+      if (number >= candidate_total[q] || beat_ctu[q][candidate_head[q][number]] != ctu) begin
+        fail($sformatf("case %s: costs.hex does not follow stream %0d", case_name, q));
+        return;
+      end
+      if (costs_mem[i][47]) begin
+        share_candidate[q][share_count[q]] = number;
+        share_cost[q][share_count[q]] = longint'(costs_mem[i][34:0]);
+        share_count[q]++;
+      end else if (best[q] < 0 || longint'(costs_mem[i][34:0]) < best[q]) begin
+        best[q] = longint'(costs_mem[i][34:0]);
+        candidates = '{default: -1};
+        candidates[q] = number;
+        attach_record(ctu * 5 + q, candidates, best[q], made);
+      end
+    end
+    for (int k = 0; k < MAX_CTUS * 5; k++) begin
+      if (update_end[k] - update_start[k] != made[k]) begin
+        fail($sformatf("case %s: %0d records of CTU %0d kind %0d, but the costs make %0d", case_name,
+                       update_end[k] - update_start[k], k / 5, k % 5, made[k]));
+      end
+    end
+  endfunction
+
+  // STATUS bits 0 to 9 copy error bits 0 to 9 of summary beat A
+  function automatic logic [9:0] status_through(int last_ctu);
+    logic [9:0] flags;
+    flags = '0;
+    for (int c = 0; c <= last_ctu && c < ctu_total; c++) flags |= summary_mem[2 * c][41:32];
+    return flags;
   endfunction
 
   task automatic load_case(string name);
@@ -450,8 +653,9 @@ module mde_tb;
       update_end[key] = i + 1;
     end
 
-    expected_status = '0;
-    for (int c = 0; c < ctu_total; c++) expected_status |= summary_mem[2 * c][40:32];
+    link_records();
+
+    expected_status = status_through(ctu_total - 1);
     $display("case %s: %0d CTUs, %0d/%0d/%0d/%0d stream beats, %0d best-update records",
              name, ctu_total, stream_total[0], stream_total[1], stream_total[2],
              stream_total[3], update_total);
@@ -483,11 +687,13 @@ module mde_tb;
       st_ctu_limit[q] = MAX_CTUS;
       prompt_wait[q] = 0;
       beat1_may_wait[q] = 1'b0;
+      for (int k = 0; k < MAX_CANDIDATES; k++) last_beat_time[q][k] = -1;
     end
     recon_count = 0;
     summary_ctu = 0;
     expect_beat_b = 1'b0;
     for (int k = 0; k < MAX_CTUS * 5; k++) update_next[k] = update_start[k];
+    for (int k = 0; k < 5; k++) kind_latest[k] = -1;
     first_source_cycle = -1;
     last_candidate_cycle = -1;
     last_output_cycle = -1;
@@ -561,6 +767,11 @@ module mde_tb;
   function automatic void drive_clk();
     bit rising;
     rising = 1'b0;
+    if (release_ctu >= 0 && cycle == release_cycle) begin
+      src_ctu_limit = release_ctu;
+      for (int q = 0; q < 4; q++) st_ctu_limit[q] = release_ctu;
+      release_ctu = -1;
+    end
     if (rst_n_change) begin
       rising = rst_n_request && !rst_n;
       rst_n = rst_n_request;
@@ -650,6 +861,13 @@ module mde_tb;
     end else begin
       beat1_may_wait[q] = 1'b0;
     end
+    if (candidate_of_last[q][st_pos[q]] >= 0) begin
+      last_beat_time[q][candidate_of_last[q][st_pos[q]]] = edge_time + period_ps / 1000.0;
+      if (sweep_gaps) begin
+        st_delay[q] = SWEEP_FIRST + sweep_count[q] % SWEEP_SPAN;
+        sweep_count[q]++;
+      end
+    end
     st_pos[q]++;
     last_candidate_cycle = cycle + 1;
   endfunction
@@ -670,10 +888,45 @@ module mde_tb;
     recon_count++;
   endfunction
 
+  // Keeps a record for the check of its bit 44, with the time its latest
+  // candidate's last beat was accepted and the time it left
+  function automatic void note_judged(logic [63:0] record, int index);
+    realtime last;
+    int candidate;
+    last = -1;
+    for (int q = 0; q < 4; q++) begin
+      candidate = record_candidate[index][q];
+      if (candidate >= 0) begin
+        if (last_beat_time[q][candidate] < 0) begin
+          fail($sformatf("best-update record %h before the last beat of its candidate on stream %0d", record, q));
+          return;
+        end
+        if (last_beat_time[q][candidate] > last) last = last_beat_time[q][candidate];
+      end
+    end
+    if (last < 0) begin
+      fail($sformatf("best-update record %h follows no candidate", record));
+      return;
+    end
+    if (judged_total >= MAX_JUDGED) begin
+      fail("too many best-update records to judge");
+      return;
+    end
+    judged_record[judged_total] = record;
+    judged_last[judged_total] = last;
+    judged_leave[judged_total] = edge_time + period_ps / 1000.0;
+    judged_cycle[judged_total] = cycle;
+    judged_total++;
+  endfunction
+
+  // Bit 44 is judged apart, so the records are compared without it
   function automatic void check_update(logic [63:0] record);
     int ctu;
     int key;
     int found;
+    logic [63:0] plain;
+    plain = record;
+    plain[44] = 1'b0;
     ctu = int'(record[61:48]);
     if (ctu >= ctu_total) begin
       fail($sformatf("best-update record %h for CTU %0d beyond the case", record, ctu));
@@ -686,7 +939,7 @@ module mde_tb;
     key = update_key(record);
     found = -1;
     for (int i = update_next[key]; i < update_end[key] && found < 0; i++) begin
-      if (updates_mem[i] == record) found = i;
+      if (updates_mem[i] == plain) found = i;
     end
     if (found < 0) begin
       if (record[45]) begin
@@ -707,6 +960,33 @@ module mde_tb;
                      updates_mem[update_next[key]]));
     end
     update_next[key] = found + 1;
+    note_judged(record, found);
+  endfunction
+
+  function automatic bit summary_waiting(int ctu, longint at);
+    if (ctu >= ctu_total) return 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      if (closed_cycle[q][ctu] < 0 || at - closed_cycle[q][ctu] < SUMMARY_WAIT) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A record of a later CTU may pass the waiting summary of CTU n only while
+  // a record of CTU n can still be waiting. That one is of a kind with an
+  // expected record of CTU n still due and no record of a later CTU seen,
+  // since a newer best replaces the waiting record of its kind.
+  function automatic void check_record_order(logic [63:0] record);
+    int ctu;
+    int kind;
+    ctu = int'(record[61:48]);
+    kind = record[45] ? 4 : int'(record[47:46]);
+    if (ctu > kind_latest[kind]) kind_latest[kind] = ctu;
+    if (ctu <= summary_ctu || expect_beat_b || !summary_waiting(summary_ctu, dec_offer_cycle)) return;
+    for (int k = 0; k < 5; k++) begin
+      if (kind_latest[k] <= summary_ctu && update_next[summary_ctu * 5 + k] != update_end[summary_ctu * 5 + k]) return;
+    end
+    fail($sformatf("best-update record %h of CTU %0d left ahead of the waiting summary of CTU %0d",
+                   record, ctu, summary_ctu));
   endfunction
 
   function automatic void check_summary(logic [63:0] beat, bit is_b);
@@ -761,6 +1041,7 @@ module mde_tb;
       2'b01: begin
         if (expect_beat_b) fail($sformatf("best-update record %h between summary A and B", dec_data));
         if (int'(dec_data[61:48]) == summary_ctu) records_ahead++;
+        check_record_order(dec_data);
         check_update(dec_data);
       end
       default: fail($sformatf("decision beat %h of unknown kind", dec_data));
@@ -849,6 +1130,7 @@ module mde_tb;
     end
     recon_hold = recon_valid && !recon_ready;
     recon_hold_data = recon_data;
+    if (dec_valid === 1'b1 && !dec_hold) dec_offer_cycle = cycle;
     dec_hold = dec_valid && !dec_ready;
     dec_hold_data = dec_data;
 
@@ -900,6 +1182,8 @@ module mde_tb;
     #1;
     forever begin
       clk = 1'b1;
+      edge_time = $realtime;
+      clk_edge_ps = CLK_START_PS + cycle * period_ps;
       cycle++;
       t_drive = period_ps / 5;
       t_fall = period_ps / 2;
@@ -934,7 +1218,12 @@ module mde_tb;
   function automatic void drive_reg();
     int slot;
     if (!rst_reg_n) begin
+      // A slow requester that still holds reg_req after reg_ack lowers it
+      // three clk_reg cycles into rst_reg_n
+      if (reg_state == 1 && reg_ack_seen && reg_release_wait > 0 && reg_low_samples < 3) return;
       if (reg_state != 0) begin
+        slot = rq_head % MAX_REQUESTS;
+        if (!reg_ack_seen && rq_threshold[slot] >= 0) cut_threshold(rq_threshold[slot]);
         rq_head++;
         rq_done++;
       end
@@ -950,6 +1239,10 @@ module mde_tb;
       end
       return;
     end
+    if (clear_edge > 0 && reg_edges == clear_edge - 1) begin
+      if (reg_state != 0 || rq_head != rq_tail) fail("register port busy at a timed STATUS write");
+      reg_enqueue(1'b1, REG_STATUS, clear_mask, CHECK_NONE, '0, '0);
+    end
     case (reg_state)
       0: if (rq_head < rq_tail) begin
         slot = rq_head % MAX_REQUESTS;
@@ -958,14 +1251,21 @@ module mde_tb;
         reg_wdata = rq_wdata[slot];
         reg_req = 1'b1;
         rq_in_reset[slot] = !rst_n && rst_low_samples >= 4;
+        rq_threshold[slot] = -1;
+        if (rq_write[slot] && rq_addr[slot] == REG_ETHRESH) rq_threshold[slot] = open_threshold(rq_wdata[slot]);
         reg_state = 1;
         reg_wait = 0;
         reg_ack_seen = 1'b0;
+        reg_release_wait = reg_release_max > 0 ? next_random(CH_REGISTER) % reg_release_max : 0;
       end
       1: if (reg_ack_seen) begin
-        reg_req = 1'b0;
-        reg_state = 2;
-        reg_wait = 0;
+        if (reg_release_wait > 0) begin
+          reg_release_wait--;
+        end else begin
+          reg_req = 1'b0;
+          reg_state = 2;
+          reg_wait = 0;
+        end
       end
       default: ;
     endcase
@@ -976,6 +1276,16 @@ module mde_tb;
     if (rq_write[slot]) access = $sformatf("write %03h", rq_addr[slot]);
     else access = $sformatf("read %03h", rq_addr[slot]);
     rq_result[slot] = value;
+    if (threshold_cut >= 0) begin
+      decide_threshold(slot, value);
+    end else if (rq_threshold[slot] >= 0) begin
+      threshold_ack[rq_threshold[slot]] = reg_ack_rise;
+      threshold_now = rq_wdata[slot];
+    end
+    if (clear_edge > 0 && rq_write[slot] && rq_addr[slot] == REG_STATUS) begin
+      clear_ack_cycle = cycle;
+      clear_edge = 0;
+    end
     if (rq_in_reset[slot] && !rst_n) fail($sformatf("%s acknowledged while rst_n is low", access));
     if (rq_write[slot] && value !== 32'h0) fail($sformatf("%s: reg_rdata %h, not 0", access, value));
     case (rq_check[slot])
@@ -990,10 +1300,23 @@ module mde_tb;
     endcase
   endfunction
 
+  // reg_rdata holds the read value in every cycle of reg_ack
+  function automatic void check_held_rdata();
+    int slot;
+    slot = rq_head % MAX_REQUESTS;
+    if (reg_rdata !== rq_result[slot]) begin
+      fail($sformatf("%s %03h: reg_rdata changed from %h to %h while reg_ack is high",
+                     rq_write[slot] ? "write" : "read", rq_addr[slot], rq_result[slot], reg_rdata));
+    end
+  endfunction
+
   function automatic void sample_reg();
     if (!rst_reg_n) begin
       reg_low_samples++;
       if (reg_low_samples >= 4 && judging && reg_ack !== 1'b0) fail("reg_ack not low during rst_reg_n");
+      if (reg_low_samples >= 4 && judging && reg_rdata !== 32'h0) begin
+        fail($sformatf("reg_rdata %h during rst_reg_n", reg_rdata));
+      end
       return;
     end
     reg_low_samples = 0;
@@ -1005,7 +1328,11 @@ module mde_tb;
       1: begin
         if (reg_ack === 1'b1) begin
           if (!reg_ack_seen) finish_request(rq_head % MAX_REQUESTS, reg_rdata);
+          else check_held_rdata();
           reg_ack_seen = 1'b1;
+        end else if (reg_ack_seen) begin
+          fail($sformatf("reg_ack fell while reg_req is high for the request to %03h", reg_addr));
+          reg_ack_seen = 1'b0;
         end else if (++reg_wait > 200) begin
           fail($sformatf("no reg_ack for the request to %03h", reg_addr));
           reg_wait = 0;
@@ -1016,19 +1343,27 @@ module mde_tb;
           rq_head++;
           rq_done++;
           reg_state = 0;
-        end else if (++reg_wait > 200) begin
-          fail("reg_ack stays high after reg_req fell");
-          reg_wait = 0;
+        end else begin
+          check_held_rdata();
+          if (++reg_wait > 200) begin
+            fail("reg_ack stays high after reg_req fell");
+            reg_wait = 0;
+          end
         end
       end
     endcase
   endfunction
+
+  always @(posedge reg_ack) reg_ack_rise = $realtime;
 
   initial begin : clock_register
     clk_reg = 1'b0;
     #3.217ns;
     forever begin
       clk_reg = 1'b1;
+      reg_edges++;
+      reg_edge_ps = REG_START_PS + longint'(reg_edges - 1) * REG_PERIOD_PS;
+      if (reg_edges == clear_edge) clear_edge_cycle = (reg_edge_ps - clk_edge_ps) % period_ps == 0 ? -1 : cycle + 1;
       #2ns;
       drive_reg();
       #3ns;
@@ -1064,6 +1399,11 @@ module mde_tb;
   // ==========================================================================
   // Tables
   // ==========================================================================
+
+  function automatic bit register_mapped(logic [11:0] address);
+    return address <= REG_ETHRESH || address[11:4] == 8'h01 || address == REG_LAMBDA_ACTIVE
+           || address[11:4] == 8'h03;
+  endfunction
 
   function automatic logic [7:0] weight_of(logic [143:0] tables, int k);
     return tables[16 + 8 * k +: 8];
@@ -1130,6 +1470,404 @@ module mde_tb;
   endtask
 
   // ==========================================================================
+  // Early termination threshold
+  // ==========================================================================
+
+  function automatic bit below_flag(logic [31:0] cost, logic [31:0] threshold, bit unsplit);
+    longint limit;
+    limit = {32'h0, threshold};
+    if (unsplit) limit = 4 * limit;
+    if (limit > 64'hFFFF_FFFF) limit = 64'hFFFF_FFFF;
+    return {32'h0, cost} < limit;
+  endfunction
+
+  function automatic int open_threshold(logic [31:0] value);
+    if (threshold_total >= MAX_THRESHOLDS) begin
+      fail("too many ETHRESH writes to follow");
+      return -1;
+    end
+    threshold_raise[threshold_total] = $realtime;
+    threshold_ack[threshold_total] = -1;
+    threshold_value[threshold_total] = value;
+    threshold_in_force[threshold_total] = 1'b1;
+    threshold_decided[threshold_total] = 1'b0;
+    threshold_dropped[threshold_total] = 1'b0;
+    threshold_total++;
+    return threshold_total - 1;
+  endfunction
+
+  function automatic void cut_threshold(int entry);
+    threshold_in_force[entry] = 1'b0;
+    threshold_cut = entry;
+    threshold_cuts++;
+    threshold_before_cut = threshold_now;
+    $display("note: ETHRESH write of %h cut by rst_reg_n at cycle %0d", threshold_value[entry], cycle);
+  endfunction
+
+  // The first access acknowledged after a cut write must read ETHRESH. The
+  // value it shows holds from its acknowledge on.
+  function automatic void decide_threshold(int slot, logic [31:0] value);
+    int entry;
+    int decided;
+    entry = threshold_cut;
+    threshold_cut = -1;
+    threshold_ack[entry] = reg_ack_rise;
+    if (rq_write[slot] || rq_addr[slot] != REG_ETHRESH) begin
+      fail($sformatf("access to %03h came first after the cut ETHRESH write, so no read decides it", rq_addr[slot]));
+      return;
+    end
+    if (value !== threshold_before_cut && value !== threshold_value[entry]) return;
+    decided = open_threshold(value);
+    if (decided < 0) return;
+    threshold_raise[decided] = threshold_raise[entry];
+    threshold_ack[decided] = reg_ack_rise;
+    threshold_decided[decided] = 1'b1;
+    threshold_dropped[decided] = value != threshold_value[entry];
+    threshold_now = value;
+    $display("note: the cut ETHRESH write %0s, read at cycle %0d",
+             value == threshold_value[entry] ? "took effect" : "was dropped", cycle);
+  endfunction
+
+  // Both resets together
+  function automatic void clear_threshold();
+    int entry;
+    entry = open_threshold(32'h0);
+    if (entry < 0) return;
+    threshold_ack[entry] = $realtime;
+    threshold_now = 32'h0;
+  endfunction
+
+  // Values of ETHRESH that a record may carry: the one in force when the
+  // last beat of its candidate was accepted, and that of every write raised
+  // before the record left but not acknowledged before that last beat
+  function automatic void threshold_choices(realtime last, realtime leave);
+    realtime base_ack;
+    bit known;
+    choice[0] = 32'h0;
+    choice_base = -1;
+    base_ack = -1;
+    for (int e = 0; e < threshold_total; e++) begin
+      if (threshold_in_force[e] && threshold_ack[e] >= 0 && threshold_ack[e] < last && threshold_ack[e] >= base_ack) begin
+        choice[0] = threshold_value[e];
+        choice_base = e;
+        base_ack = threshold_ack[e];
+      end
+    end
+    choice_total = 1;
+    for (int e = 0; e < threshold_total; e++) begin
+      if (threshold_raise[e] < leave && (threshold_ack[e] < 0 || threshold_ack[e] >= last)) begin
+        known = 1'b0;
+        for (int c = 0; c < choice_total; c++) known |= choice[c] == threshold_value[e];
+        if (!known) begin
+          choice[choice_total] = threshold_value[e];
+          choice_total++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic string group_name(int group);
+    case (group)
+      AIM_QUAD_EQUAL:    return "record with a quadrant cost equal to ETHRESH";
+      AIM_QUAD_BELOW:    return "record with a quadrant cost one below ETHRESH";
+      AIM_QUAD_ABOVE:    return "record with a quadrant cost one above ETHRESH";
+      AIM_UNSPLIT_EQUAL: return "record with an unsplit cost equal to 4 x ETHRESH";
+      AIM_UNSPLIT_BELOW: return "record with an unsplit cost one below 4 x ETHRESH";
+      AIM_UNSPLIT_ABOVE: return "record with an unsplit cost one above 4 x ETHRESH";
+      AIM_SATURATED:     return "unsplit record with 4 x ETHRESH over 2^32-1";
+      GROUP_WINDOW:      return "record inside an ETHRESH write window";
+      GROUP_DECIDED:     return "record after the read that decides a cut ETHRESH write";
+      GROUP_DROPPED:     return "record after the read that shows a cut ETHRESH write dropped";
+      default:           return "record whose last beat just follows an ETHRESH acknowledge";
+    endcase
+  endfunction
+
+  // Bit 44 of every record that left, against each value it may carry
+  function automatic void judge_thresholds();
+    int hits [GROUP_KINDS];
+    int quadrant;
+    int unsplit;
+    int flagged;
+    bit may_clear;
+    bit may_set;
+    logic [63:0] record;
+    longint cost;
+    longint limit;
+    string values;
+    hits = '{default: 0};
+    quadrant = 0;
+    unsplit = 0;
+    flagged = 0;
+    for (int r = 0; r < judged_total && error_count < MAX_ERRORS; r++) begin
+      record = judged_record[r];
+      threshold_choices(judged_last[r], judged_leave[r]);
+      may_clear = 1'b0;
+      may_set = 1'b0;
+      for (int c = 0; c < choice_total; c++) begin
+        if (below_flag(record[31:0], choice[c], record[45])) may_set = 1'b1;
+        else may_clear = 1'b1;
+      end
+      if (record[45]) unsplit++;
+      else quadrant++;
+      if (record[44]) flagged++;
+      if (record[44] ? !may_set : !may_clear) begin
+        values = $sformatf("%h", choice[0]);
+        for (int c = 1; c < choice_total; c++) values = {values, $sformatf(" or %h", choice[c])};
+        fail($sformatf("best-update record %h (CTU %0d %0s cost %0d) left at cycle %0d with bit 44 %b, but ETHRESH %0s gives %b",
+                       record, record[61:48], record[45] ? "unsplit" : $sformatf("stream %0d", record[47:46]),
+                       record[31:0], judged_cycle[r], record[44], values, !record[44]));
+      end
+
+      // exact edges
+      if (choice_total > 1) begin
+        hits[GROUP_WINDOW]++;
+      end else begin
+        if (choice_base >= 0 && threshold_decided[choice_base]) hits[GROUP_DECIDED]++;
+        if (choice_base >= 0 && threshold_dropped[choice_base]) hits[GROUP_DROPPED]++;
+
+        // Times are kept to 1 ns in Verilator, hence the extra nanosecond
+        if (choice_base >= 0 && !threshold_decided[choice_base]
+            && judged_last[r] - threshold_ack[choice_base] <= PROMPT_CYCLES * period_ps / 1000.0 + 1.0) begin
+          hits[GROUP_PROMPT]++;
+        end
+        cost = {32'h0, record[31:0]};
+        limit = {32'h0, choice[0]};
+        if (record[45]) begin
+          limit = 4 * limit;
+          if (limit > 64'hFFFF_FFFF) hits[AIM_SATURATED]++;
+          else if (cost == limit) hits[AIM_UNSPLIT_EQUAL]++;
+          else if (cost + 1 == limit) hits[AIM_UNSPLIT_BELOW]++;
+          else if (cost == limit + 1) hits[AIM_UNSPLIT_ABOVE]++;
+        end else begin
+          if (cost == limit) hits[AIM_QUAD_EQUAL]++;
+          else if (cost + 1 == limit) hits[AIM_QUAD_BELOW]++;
+          else if (cost == limit + 1) hits[AIM_QUAD_ABOVE]++;
+        end
+      end
+    end
+
+    $display("ETHRESH below checks: %0d records, %0d quadrant, %0d unsplit, %0d flagged, %0d inside a write window",
+             judged_total, quadrant, unsplit, flagged, hits[GROUP_WINDOW]);
+    $display("ETHRESH exact edges: quadrant equal %0d, one below %0d, one above %0d; unsplit equal %0d, one below %0d, one above %0d, limit over 2^32-1 %0d; decided after a cut write %0d, of them dropped %0d; just after an acknowledge %0d",
+             hits[AIM_QUAD_EQUAL], hits[AIM_QUAD_BELOW], hits[AIM_QUAD_ABOVE], hits[AIM_UNSPLIT_EQUAL],
+             hits[AIM_UNSPLIT_BELOW], hits[AIM_UNSPLIT_ABOVE], hits[AIM_SATURATED], hits[GROUP_DECIDED],
+             hits[GROUP_DROPPED], hits[GROUP_PROMPT]);
+    if (judged_total == 0) begin
+      fail("no best-update record was checked against ETHRESH");
+      groups_missed = 1'b1;
+    end
+    for (int group = 0; group < GROUP_KINDS; group++) begin
+      if (expected_groups[group] && hits[group] == 0) begin
+        fail($sformatf("no %0s was checked", group_name(group)));
+        groups_missed = 1'b1;
+      end
+    end
+  endfunction
+
+  // The expected record whose candidate starts soonest but still at least
+  // margin beats ahead on its stream (the latest share for an unsplit
+  // record), and the ETHRESH value that sets up the aimed relation for it
+  function automatic int aim_target(int aim, int margin, output logic [31:0] value, output int lead);
+    logic [31:0] cost;
+    logic [31:0] aimed;
+    bit unsplit;
+    bit fits;
+    int ahead;
+    int candidate;
+    int target;
+    value = 32'h0;
+    lead = -1;
+    target = -1;
+    for (int u = 0; u < update_total; u++) begin
+      cost = updates_mem[u][31:0];
+      unsplit = updates_mem[u][45];
+      case (aim)
+        AIM_QUAD_EQUAL: begin
+          fits = !unsplit;
+          aimed = cost;
+        end
+        AIM_QUAD_BELOW: begin
+          fits = !unsplit && cost != 32'hFFFF_FFFF;
+          aimed = cost + 1;
+        end
+        AIM_QUAD_ABOVE: begin
+          fits = !unsplit && cost != 32'h0;
+          aimed = cost - 1;
+        end
+        AIM_UNSPLIT_EQUAL: begin
+          fits = unsplit && cost[1:0] == 2'd0;
+          aimed = cost >> 2;
+        end
+        AIM_UNSPLIT_BELOW: begin
+          fits = unsplit && cost[1:0] == 2'd3 && cost != 32'hFFFF_FFFF;
+          aimed = (cost >> 2) + 1;
+        end
+        AIM_UNSPLIT_ABOVE: begin
+          fits = unsplit && cost[1:0] == 2'd1;
+          aimed = cost >> 2;
+        end
+        default: begin
+          // the low bits are those of the cost, so a limit that wraps
+          // instead of saturating falls to or under it
+          fits = unsplit && cost != 32'hFFFF_FFFF;
+          aimed = 32'h4000_0000 | (cost >> 2);
+        end
+      endcase
+      ahead = -MAX_BEATS;
+      for (int q = 0; q < 4; q++) begin
+        candidate = record_candidate[u][q];
+        if (candidate >= 0 && candidate_head[q][candidate] - st_pos[q] > ahead) begin
+          ahead = candidate_head[q][candidate] - st_pos[q];
+        end
+      end
+      fits &= u >= update_next[update_key(updates_mem[u])];
+      if (fits && ahead >= margin && (target < 0 || ahead < lead)) begin
+        target = u;
+        lead = ahead;
+        value = aimed;
+      end
+    end
+    return target;
+  endfunction
+
+  // One write before the traffic of a case
+  function automatic void aim_now(int aim);
+    int target;
+    int lead;
+    logic [31:0] value;
+    target = aim_target(aim, 0, value, lead);
+    if (target < 0) begin
+      fail($sformatf("case %s offers no %0s", case_name, group_name(aim)));
+      return;
+    end
+    reg_enqueue(1'b1, REG_ETHRESH, value, CHECK_NONE, '0, '0);
+    $display("note: ETHRESH %h for record %h", value, updates_mem[target]);
+  endfunction
+
+  // The nearest quadrant record whose candidate has not started and whose
+  // CTU has its tables, with the stream and the beat before which it waits
+  function automatic int next_quadrant_record(output int q, output int last);
+    int target;
+    int lead;
+    int ahead;
+    int stream;
+    target = -1;
+    lead = 0;
+    for (int u = 0; u < update_total; u++) begin
+      if (updates_mem[u][45] || u < update_next[update_key(updates_mem[u])]) continue;
+      if (!tables_ready[updates_mem[u][61:48]]) continue;
+      stream = int'(updates_mem[u][47:46]);
+      ahead = candidate_head[stream][record_candidate[u][stream]] - st_pos[stream];
+      if (ahead >= 0 && (target < 0 || ahead < lead)) begin
+        target = u;
+        lead = ahead;
+        q = stream;
+        last = candidate_head[stream][record_candidate[u][stream]] + 95;
+      end
+    end
+    return target;
+  endfunction
+
+  // The nearest quadrant record waits before the last beat of its candidate
+  // while an ETHRESH write is carried out. The beat is offered two cycles
+  // after reg_ack is seen high, so that only the written value applies. The
+  // value gives the record the flag that the value before it does not, so a
+  // value that comes into force late shows in the record.
+  task automatic aim_at_acknowledge(int generation);
+    int target;
+    int q;
+    int last;
+    int index;
+    logic [31:0] cost;
+    logic [31:0] value;
+    longint start;
+    target = next_quadrant_record(q, last);
+    if (target < 0 || updates_mem[target][31:0] == 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s offers no quadrant record for a write held to its last beat", case_name));
+      return;
+    end
+    cost = updates_mem[target][31:0];
+    value = below_flag(cost, threshold_now, 1'b0) ? cost : cost + 1;
+    st_stop[q] = last;
+    start = cycle;
+    while (generation == case_generation && st_pos[q] != last) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("stream %0d never reached beat %0d for the held ETHRESH write", q, last));
+        st_stop[q] = MAX_BEATS;
+        return;
+      end
+    end
+    if (generation != case_generation) return;
+
+    index = rq_tail;
+    reg_enqueue(1'b1, REG_ETHRESH, value, CHECK_NONE, '0, '0);
+    while (!(rq_head == index && reg_ack === 1'b1)) @(posedge clk);
+    repeat (2) @(posedge clk);
+    st_stop[q] = MAX_BEATS;
+    $display("note: ETHRESH %h acknowledged at cycle %0d, last beat of the candidate of record %h offered at %0d",
+             value, cycle - 2, updates_mem[target], cycle);
+  endtask
+
+  // Writes during the traffic of a case. Each write sets up one aim for the
+  // record it can reach soonest, once that record's candidate starts from
+  // margin to reach beats ahead, and the next write waits until the record
+  // has left or its CTU is decided. A write is planned only while no other
+  // request waits, since table writes ahead of it could hold it past the
+  // last beat of the record. A margin a few beats under 0 puts the
+  // acknowledge shortly before that last beat, where a value that comes
+  // into force late would show.
+  task automatic aim_thresholds(int generation, int margin, int reach);
+    bit [AIM_KINDS-1:0] open;
+    int target;
+    int lead;
+    int best_target;
+    int best_lead;
+    int best_aim;
+    logic [31:0] value;
+    logic [31:0] best_value;
+    int key;
+    longint start;
+    open = '0;
+    for (int a = 0; a < aim_total; a++) open[aim_list[a]] = 1'b1;
+    while (open != '0 && generation == case_generation) begin
+      while (rq_done < rq_tail && generation == case_generation) @(posedge clk_reg);
+      best_target = -1;
+      best_lead = 0;
+      best_aim = 0;
+      best_value = 32'h0;
+      for (int aim = 0; aim < AIM_KINDS; aim++) begin
+        if (open[aim]) begin
+          target = aim_target(aim, margin, value, lead);
+          if (target >= 0 && (best_target < 0 || lead < best_lead)) begin
+            best_target = target;
+            best_lead = lead;
+            best_aim = aim;
+            best_value = value;
+          end
+        end
+      end
+      if (best_target < 0) break;
+      if (best_lead > reach) begin
+        @(posedge clk);
+        continue;
+      end
+      open[best_aim] = 1'b0;
+      reg_enqueue(1'b1, REG_ETHRESH, best_value, CHECK_NONE, '0, '0);
+      $display("note: ETHRESH %h written from cycle %0d for record %h", best_value, cycle, updates_mem[best_target]);
+      key = update_key(updates_mem[best_target]);
+      start = cycle;
+      while (generation == case_generation && update_next[key] <= best_target
+             && summary_ctu <= int'(updates_mem[best_target][61:48]) && cycle - start < 20000) begin
+        @(posedge clk);
+      end
+    end
+    for (int aim = 0; aim < AIM_KINDS; aim++) begin
+      if (open[aim]) $display("note: no %0s left to aim at", group_name(aim));
+    end
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -1152,7 +1890,7 @@ module mde_tb;
 
   task automatic check_counters();
     reg_expect(REG_CTU_COUNT, ctu_total);
-    reg_expect(REG_STATUS, {23'h0, expected_status});
+    reg_expect(REG_STATUS, {22'h0, expected_status});
   endtask
 
   // ==========================================================================
@@ -1180,6 +1918,7 @@ module mde_tb;
     int last;
     start_case("workload");
     readout_checked = 1'b1;
+    expected_groups[AIM_QUAD_EQUAL] = 1'b1;
     set_rst_n(1'b1);
     wait_case_done(30000);
     check_counters();
@@ -1200,6 +1939,47 @@ module mde_tb;
     $display("FIGURE drain_cycles %0d", last_output_cycle - last_candidate_cycle);
   endtask
 
+  // The decision port stalls from the close of CTU n - 1 until CTU n has been
+  // closed for SUMMARY_WAIT cycles and every stream has sent its first
+  // unsplit share of CTU n + 1. Both summaries then wait, and records of CTU
+  // n + 1 have replaced every waiting record of CTU n, so no record may come
+  // between the two summaries (Interface, section 6.3).
+  task automatic summary_stall(int ctu);
+    int share [4];
+    int ready_pct;
+    longint start;
+    bit waiting;
+    for (int q = 0; q < 4; q++) begin
+      share[q] = -1;
+      for (int i = 0; i < stream_total[q] && share[q] < 0; i++) begin
+        if (beat_head[q][i] && beat_ctu[q][i] == ctu + 1 && !stream_word(q, i)[191] && stream_word(q, i)[189]) begin
+          share[q] = i + 95;
+        end
+      end
+      if (share[q] < 0) fail($sformatf("no unsplit share of CTU %0d on stream %0d", ctu + 1, q));
+    end
+
+    while (!(closed_cycle[0][ctu - 1] >= 0 && closed_cycle[1][ctu - 1] >= 0
+             && closed_cycle[2][ctu - 1] >= 0 && closed_cycle[3][ctu - 1] >= 0)) @(posedge clk);
+    dec_stall = MAX_CYCLES;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = summary_waiting(ctu, cycle);
+      for (int q = 0; q < 4; q++) waiting &= st_pos[q] > share[q];
+    end while (!waiting && cycle - start < 10000);
+    if (!waiting) fail($sformatf("streams did not pass CTU %0d during the decision port stall", ctu + 1));
+    repeat (64) @(posedge clk);
+    $display("note: decision port stalled from cycle %0d to %0d, summaries of CTUs %0d and %0d waiting",
+             start, cycle, ctu - 1, ctu);
+
+    ready_pct = dec_ready_pct;
+    dec_ready_pct = 100;
+    dec_stall = 0;
+    while (summary_ctu <= ctu) @(posedge clk);
+    dec_ready_pct = ready_pct;
+  endtask
+
   // The last CTU starts once the summaries before it have left. The decision
   // port then stalls from before the costs of its final candidates until long
   // after its summary must be waiting, so the summary leaves ahead of the
@@ -1214,6 +1994,9 @@ module mde_tb;
     st_gap_pct = 5;
     strict_records = 1'b0;
     start_case("backpressure");
+    aim_now(AIM_UNSPLIT_ABOVE);
+    expected_groups[AIM_UNSPLIT_ABOVE] = 1'b1;
+    expected_groups[GROUP_WINDOW] = 1'b1;
     last = ctu_total - 1;
     src_ctu_limit = last - 1;
     for (int q = 0; q < 4; q++) begin
@@ -1221,6 +2004,7 @@ module mde_tb;
       st_stop[q] = stream_total[q] - 96;
     end
     set_rst_n(1'b1);
+    summary_stall(2);
     while (summary_ctu < last) @(posedge clk);
     src_ctu_limit = MAX_CTUS;
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
@@ -1233,6 +2017,9 @@ module mde_tb;
     for (int q = 0; q < 4; q++) st_stop[q] = MAX_BEATS;
     while (!(st_pos[0] == stream_total[0] && st_pos[1] == stream_total[1]
              && st_pos[2] == stream_total[2] && st_pos[3] == stream_total[3])) @(posedge clk);
+
+    // the records held back by the stall meet a new ETHRESH
+    reg_enqueue(1'b1, REG_ETHRESH, ~threshold_now, CHECK_NONE, '0, '0);
     repeat (300) @(posedge clk);
     records_ahead = 0;
     dec_stall = 0;
@@ -1271,6 +2058,8 @@ module mde_tb;
 
   task automatic run_offsets();
     start_case("offsets");
+    aim_now(AIM_UNSPLIT_BELOW);
+    expected_groups[AIM_UNSPLIT_BELOW] = 1'b1;
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = -1;
     set_rst_n(1'b1);
 
@@ -1299,11 +2088,67 @@ module mde_tb;
     wait_case_done(30000);
     for (int ctu = 0; ctu < 5; ctu++) show_starts(ctu);
     check_counters();
+    queue_shares();
+  endtask
+
+  // The queues case follows rst_n alone. Each of its CTUs starts on one
+  // stream while the others wait at their first beat of it, until that
+  // stream has closed it and its last cost has reached the partition. The
+  // partition then holds five unresolved shares when the first verdict
+  // comes. The gaps after last beats let a first beat enter the event
+  // queue in the cycle that the cost of the candidate before it leaves.
+  task automatic queue_shares();
+    longint start;
+    int lead;
+    set_rst_n(1'b0);
+    repeat (8) @(posedge clk);
+    drivers_on = 1'b0;
+    src_pending = 1'b0;
+    st_pending = '{default: 1'b0};
+    repeat (40) @(posedge clk);
+    start_case("queues");
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = -1;
+    sweep_gaps = 1'b1;
+    set_rst_n(1'b1);
+
+    for (int ctu = 0; ctu < ctu_total; ctu++) begin
+      lead = ctu % 4;
+      start = cycle;
+      while (!streams_at(ctu)) begin
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("streams do not reach CTU %0d of case queues", ctu));
+          dump_state();
+          return;
+        end
+      end
+      st_ctu_limit[lead] = ctu;
+      while (closed_cycle[lead][ctu] < 0) begin
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("stream %0d does not close CTU %0d of case queues alone", lead, ctu));
+          dump_state();
+          return;
+        end
+      end
+      repeat (40) @(posedge clk);
+      for (int q = 0; q < 4; q++) st_ctu_limit[q] = ctu;
+      $display("note: queues CTU %0d closed by stream %0d alone at cycle %0d, the others follow", ctu, lead,
+               closed_cycle[lead][ctu]);
+    end
+    wait_case_done(30000);
+    sweep_gaps = 1'b0;
+    $display("note: gaps of %0d to %0d cycles after %0d/%0d/%0d/%0d last beats", SWEEP_FIRST,
+             SWEEP_FIRST + SWEEP_SPAN - 1, sweep_count[0], sweep_count[1], sweep_count[2], sweep_count[3]);
+    check_counters();
   endtask
 
   task automatic run_early();
     src_hold = 1;
     start_case("early");
+    aim_now(AIM_QUAD_ABOVE);
+    expected_groups[AIM_QUAD_ABOVE] = 1'b1;
+    expected_groups[GROUP_PROMPT] = 1'b1;
     src_ctu_limit = 1;
     set_rst_n(1'b1);
     repeat (600) @(posedge clk);
@@ -1314,21 +2159,73 @@ module mde_tb;
     repeat (300) @(posedge clk);
     src_ctu_limit = MAX_CTUS;
     $display("note: source of CTU 2 offered at cycle %0d, after its candidates", cycle);
+    aim_at_acknowledge(case_generation);
     wait_case_done(30000);
     show_starts(0);
     show_starts(2);
     check_counters();
   endtask
 
+  // Every weight register is read back after a write, each shadow bit at 0
+  // and at 1, with bits above the register's width set on write. No clk
+  // traffic runs meanwhile, so the stall watchdog restarts at each pass.
+  task automatic check_weight_registers();
+    logic [7:0]  pattern;
+    logic [31:0] data;
+    for (int pass = 0; pass < 2; pass++) begin
+      last_transfer_cycle = cycle;
+      for (int k = 0; k < 16; k++) begin
+        pattern = {4'(k), ~4'(k)};
+        if (pass == 1) pattern = ~pattern;
+        data = next_random(CH_REGISTER) | 32'h8000_0100;
+        data[7:0] = pattern;
+        reg_enqueue(1'b1, REG_WEIGHT + 12'(k), data, CHECK_NONE, '0, '0);
+        shadow_tables[16 + 8 * k +: 8] = pattern;
+      end
+      for (int k = 0; k < 16; k++) begin
+        reg_enqueue(1'b0, REG_WEIGHT + 12'(k), '0, CHECK_EQUAL, {24'h0, weight_of(shadow_tables, k)}, '0);
+      end
+      if (pass == 0) begin
+        reg_enqueue(1'b1, REG_COMMIT, next_random(CH_REGISTER), CHECK_NONE, '0, '0);
+        committed_tables = shadow_tables;
+        for (int k = 0; k < 16; k++) begin
+          reg_enqueue(1'b0, REG_WEIGHT_ACTIVE + 12'(k), '0, CHECK_EQUAL,
+                      {24'h0, weight_of(committed_tables, k)}, '0);
+        end
+      end
+      reg_wait_idle();
+      last_transfer_cycle = cycle;
+    end
+  endtask
+
   task automatic run_tables();
     set_rst_n(1'b1);
 
-    // register map before any traffic
+    // register map before any traffic, from a requester slow to lower reg_req
+    reg_release_max = 12;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_COMMIT, 32'h0);
-    reg_expect(12'h005, 32'h0);
+    reg_expect(REG_UNMAPPED, 32'h0);
     reg_expect(12'h040, 32'h0);
     reg_expect(12'hFFF, 32'h0);
+
+    // address decode
+    // Every address one bit away from a single register lies outside the
+    // map and reads 0, so a register that also answers there is caught.
+    // The sweep moves no data, so the stall watchdog waits for it.
+    sweeping = 1'b1;
+    for (int register = 0; register <= 5; register++) begin
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        logic [11:0] neighbour;
+        neighbour = 12'(register) ^ (12'd1 << bit_index);
+        if (!register_mapped(neighbour)) begin
+          reg_enqueue(1'b0, neighbour, '0, CHECK_EQUAL, 32'h0, 32'h0);
+        end
+      end
+    end
+    reg_wait_idle();
+    last_transfer_cycle = cycle;
+    sweeping = 1'b0;
     reg_write_word(REG_LAMBDA_ACTIVE, 32'h0000_1234);
     reg_write_word(REG_WEIGHT_ACTIVE + 12'd3, 32'h0000_0011);
     reg_write_word(REG_ID, 32'h0);
@@ -1342,22 +2239,51 @@ module mde_tb;
     reg_expect(REG_WEIGHT + 12'd15, {24'h0, weight_of(shadow_tables, 15)});
     reg_expect(REG_STATUS, 32'h0);
 
+    // ETHRESH keeps all 32 bits, and neither an unmapped write nor a commit
+    // touches it
+    reg_expect(REG_ETHRESH, 32'h0);
+    reg_write_word(REG_ETHRESH, 32'hAAAA_5555);
+    reg_expect(REG_ETHRESH, 32'hAAAA_5555);
+    reg_write_word(REG_ETHRESH, 32'h5555_AAAA);
+    reg_expect(REG_ETHRESH, 32'h5555_AAAA);
+    reg_write_word(REG_UNMAPPED, 32'hFFFF_FFFF);
+    reg_expect(REG_UNMAPPED, 32'h0);
+    reg_write_word(REG_COMMIT, 32'hFFFF_FFFF);
+    committed_tables = shadow_tables;
+    reg_expect(REG_ETHRESH, 32'h5555_AAAA);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_LAMBDA_ACTIVE, {16'h0, committed_tables[15:0]});
+    reg_release_max = 0;
+    check_weight_registers();
+
     table_readback = 1'b1;
     shadow_junk = 1'b1;
     start_case("tables");
+    aim_list[0] = AIM_QUAD_EQUAL;
+    aim_list[1] = AIM_QUAD_BELOW;
+    aim_list[2] = AIM_QUAD_ABOVE;
+    aim_list[3] = AIM_UNSPLIT_EQUAL;
+    aim_total = 4;
+    for (int a = 0; a < aim_total; a++) expected_groups[aim_list[a]] = 1'b1;
+    fork
+      aim_thresholds(case_generation, 96, MAX_BEATS);
+    join_none
     wait_case_done(30000);
     check_counters();
     reg_expect(REG_LAMBDA_ACTIVE, {16'h0, committed_tables[15:0]});
     reg_expect(REG_LAMBDA, {16'h0, shadow_tables[15:0]});
+    reg_expect(REG_ETHRESH, threshold_now);
   endtask
 
   task automatic run_reset_main();
     logic [31:0] junk;
     logic [143:0] committed_before;
     start_case("reset_a");
+    aim_now(AIM_QUAD_BELOW);
+    expected_groups[AIM_QUAD_BELOW] = 1'b1;
     set_rst_n(1'b1);
     while (summary_ctu < 1) @(posedge clk);
-    reg_expect(REG_STATUS, 32'h0000_0020);
+    reg_expect(REG_STATUS, {22'h0, status_through(0)});
     reg_expect(REG_CTU_COUNT, 32'h1);
 
     // a shadow write that is never committed
@@ -1394,12 +2320,85 @@ module mde_tb;
     while (rst_n_change) @(posedge clk);
     $display("note: rst_n released at cycle %0d", cycle);
     if (!watch_source_after_reset) fail("source not offered in the first cycle after rst_n");
+    reg_enqueue(1'b0, REG_ETHRESH, '0, CHECK_EQUAL, threshold_now, '0);
     reg_enqueue(1'b0, REG_CTU_COUNT, '0, CHECK_EQUAL, 32'h0, '0);
     reg_enqueue(1'b0, REG_STATUS, '0, CHECK_EQUAL, 32'h0, '0);
     reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, shadow_tables[15:0]}, '0);
     reg_wait_idle();
     wait_case_done(30000);
     check_counters();
+    threshold_resets();
+  endtask
+
+  // rst_n alone, then both resets together, on the idle engine, each
+  // followed by a read of ETHRESH in the first clk_reg cycle after it
+  task automatic threshold_resets();
+    logic [31:0] kept;
+    kept = threshold_now;
+    if (kept == 32'h0) fail("ETHRESH must be set before the resets");
+    set_rst_n(1'b0);
+    repeat (20) @(posedge clk);
+    set_rst_n(1'b1);
+    reg_expect(REG_ETHRESH, kept);
+
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    set_rst_n(1'b0);
+    repeat (6) @(posedge clk_reg);
+    clear_threshold();
+    shadow_tables = POWER_ON_TABLES;
+    committed_tables = POWER_ON_TABLES;
+    set_rst_n(1'b1);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_expect(REG_ETHRESH, 32'h0);
+    reg_expect(REG_LAMBDA_ACTIVE, {16'h0, POWER_ON_TABLES[15:0]});
+    $display("note: ETHRESH %h kept after rst_n alone and cleared after both resets", kept);
+  endtask
+
+  // rst_reg_n cuts an ETHRESH write, and the read after it decides which
+  // value holds. The caller holds back table writes, so that no other
+  // access comes between. A late cut falls after two clk_reg edges have
+  // sampled the request, an early one before the first, where a host side
+  // that is reset at once never sees it. The candidate of the nearest
+  // quadrant record waits before its last beat until the read is done, so
+  // that the record takes the decided value.
+  task automatic cut_threshold_write(bit early);
+    logic [31:0] value;
+    logic [31:0] inverted;
+    int cuts;
+    int target;
+    int q;
+    int last;
+    while (rq_done != rq_tail) @(posedge clk);
+    target = next_quadrant_record(q, last);
+    if (target < 0) begin
+      fail("no quadrant record left for a cut ETHRESH write");
+      return;
+    end
+    st_stop[q] = last;
+    while (st_pos[q] != last) @(posedge clk);
+
+    value = threshold_now;
+    inverted = ~value;
+    cuts = threshold_cuts;
+    reg_enqueue(1'b1, REG_ETHRESH, inverted, CHECK_NONE, '0, '0);
+    while (!(reg_req === 1'b1 && rq_head == rq_tail - 1)) @(posedge clk);
+    if (!early) begin
+      @(posedge clk_reg);
+      @(posedge clk_reg);
+    end
+    #1ns;
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_reg);
+    @(negedge clk_reg);
+    #2ns;
+    rst_reg_n = 1'b1;
+    reg_enqueue(1'b0, REG_ETHRESH, '0, CHECK_EITHER, value, inverted);
+    reg_wait_idle();
+    if (threshold_cuts == cuts) fail("the ETHRESH write was acknowledged before rst_reg_n");
+    st_stop[q] = MAX_BEATS;
+    $display("note: record %h held to the read of ETHRESH", updates_mem[target]);
   endtask
 
   task automatic run_reset_reg();
@@ -1411,8 +2410,17 @@ module mde_tb;
     int weight;
     table_hold_from = 2;
     start_case("reset_reg");
+    aim_now(AIM_QUAD_EQUAL);
+    expected_groups[AIM_QUAD_EQUAL] = 1'b1;
+    expected_groups[GROUP_WINDOW] = 1'b1;
+    expected_groups[GROUP_DECIDED] = 1'b1;
+    expected_groups[GROUP_DROPPED] = 1'b1;
     set_rst_n(1'b1);
     while (summary_ctu < 1) @(posedge clk);
+
+    // an ETHRESH write cut before the host side samples it, while the
+    // tables of CTU 2 wait
+    cut_threshold_write(1'b1);
 
     // rst_reg_n with a shadow write in flight
     junk = next_random(CH_SCENE);
@@ -1433,6 +2441,7 @@ module mde_tb;
     rst_reg_n = 1'b1;
 
     // the write took effect whole or not at all, and stays so
+    reg_enqueue(1'b0, REG_ETHRESH, '0, CHECK_EQUAL, threshold_now, '0);
     reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EITHER, {16'h0, lambda_before}, {16'h0, junk[15:0]});
     reg_wait_idle();
     value = rq_result[(rq_tail - 1) % MAX_REQUESTS];
@@ -1467,22 +2476,296 @@ module mde_tb;
     $display("note: the write in flight at the short rst_reg_n %0s",
              value[15:0] == junk[15:0] ? "took effect" : "was dropped");
     reg_expect(REG_WEIGHT + 12'(weight), {24'h0, weight_of(shadow_tables, weight)});
+
+    // rst_reg_n while reg_ack of a read is high, with reg_req held into the
+    // reset
+    reg_enqueue(1'b0, REG_ID, '0, CHECK_EQUAL, ID_VALUE, '0);
+    while (reg_req !== 1'b1) @(posedge clk);
+    reg_release_wait = 1000;
+    while (reg_ack !== 1'b1) @(posedge clk);
+
+    // Asserted 1 ns before a clk_reg edge, so that the host side is in reset
+    // by the fourth sample, while reg_req is still seen high at that edge
+    repeat (2) @(posedge clk_reg);
+    #9ns;
+    if (reg_rdata !== ID_VALUE) fail($sformatf("read 004: reg_rdata %h before rst_reg_n", reg_rdata));
+    rst_reg_n = 1'b0;
+    repeat (8) @(posedge clk_reg);
+    #1ns;
+    rst_reg_n = 1'b1;
+    reg_expect(REG_ID, ID_VALUE);
+
+    // an ETHRESH write cut after the host side sampled it, once every CTU
+    // has its tables
     table_hold_from = MAX_CTUS;
+    while (!tables_ready[ctu_total - 1]) @(posedge clk);
+    cut_threshold_write(1'b0);
     wait_case_done(30000);
     check_counters();
+    reg_expect(REG_ETHRESH, threshold_now);
   endtask
 
-  // The errors case runs to 129 CTUs, most of them empty, so that the CTU
-  // count of every stream passes 127 before the candidates of the last one.
+  // --------------------------------------------------------------------------
+  // STATUS clears timed against the raise of a flag
+  // --------------------------------------------------------------------------
+
+  // Bit 8 of CTU 2 and bit 9 of CTU 4 of the errors case each meet a write
+  // of 1. Its offset runs from summary beat A of the CTU to the first clk
+  // edge after the clk_reg edge that samples the request. The CTU starts
+  // on a drained engine in a chosen cycle, so that its summary follows by
+  // the same number of cycles in every replay and the offset is exact.
+  localparam int CLEAR_TARGETS = 2;
+  localparam int CLEAR_REPLAYS = 16;
+  localparam int CLEAR_LATE    = 48;
+
+  int     clear_ctu       [CLEAR_TARGETS];
+  int     clear_bit       [CLEAR_TARGETS];
+  longint clear_lead      [CLEAR_TARGETS];
+  int     clear_offset    [CLEAR_TARGETS];
+  int     clear_kept      [CLEAR_TARGETS];
+  int     clear_lost      [CLEAR_TARGETS];
+  bit     clear_kept_seen [CLEAR_TARGETS];
+  bit     clear_lost_seen [CLEAR_TARGETS];
+  int     clear_early     [CLEAR_TARGETS];
+  int     sticky_resets;
+
+  function automatic bit clears_found();
+    bit found;
+    found = 1'b1;
+    for (int t = 0; t < CLEAR_TARGETS; t++) begin
+      found &= clear_kept_seen[t] && clear_lost_seen[t] && clear_lost[t] - clear_kept[t] == 1;
+    end
+    return found;
+  endfunction
+
+  // The clk_reg edge that samples the write and the cycle that releases the
+  // CTU, for an offset from its summary. An edge that falls on a clk edge is
+  // skipped, since the order of the two is then a race.
+  function automatic void plan_clear(int target, int offset, output int sample_edge, output longint start_cycle);
+    longint edge_ps;
+    longint after;
+    sample_edge = reg_edges + 3;
+    forever begin
+      edge_ps = reg_edge_ps + longint'(sample_edge - reg_edges) * REG_PERIOD_PS;
+      if ((edge_ps - clk_edge_ps) % period_ps != 0) begin
+        after = cycle + (edge_ps - clk_edge_ps) / period_ps + 1;
+        start_cycle = after - clear_lead[target] - offset;
+        if (start_cycle >= cycle + 4) return;
+      end
+      sample_edge++;
+    end
+  endfunction
+
+  // In replay 0 the write is raised as the CTU starts and sets the lead of
+  // its summary; later replays place it at the offset asked for.
+  task automatic clear_target(int target, int replay, int offset, output bit good);
+    int ctu;
+    int sample_edge;
+    longint start;
+    longint start_cycle;
+    longint closed;
+    ctu = clear_ctu[target];
+    good = 1'b0;
+    start = cycle;
+    while (!(summary_ctu >= ctu && recon_count >= ctu * 384 && tables_ready[ctu] && rq_done == rq_tail)) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("engine not drained before CTU %0d", ctu));
+        dump_state();
+        return;
+      end
+    end
+    if (replay == 0) begin
+      sample_edge = reg_edges + 3;
+      start_cycle = cycle + 4;
+    end else begin
+      plan_clear(target, offset, sample_edge, start_cycle);
+    end
+    clear_mask = 32'h1 << clear_bit[target];
+    clear_edge_cycle = -1;
+    clear_ack_cycle = -1;
+    clear_edge = sample_edge;
+    release_cycle = start_cycle;
+    release_ctu = ctu;
+
+    start = cycle;
+    while (summary_a_cycle[ctu] < 0 || clear_ack_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("no summary of CTU %0d or no acknowledge of the STATUS write", ctu));
+        dump_state();
+        return;
+      end
+    end
+    if (clear_edge_cycle < 0) begin
+      fail("the clk_reg edge of the STATUS write fell on a clk edge");
+      return;
+    end
+    clear_offset[target] = int'(clear_edge_cycle - summary_a_cycle[ctu]);
+    if (replay == 0) begin
+      clear_lead[target] = summary_a_cycle[ctu] - start_cycle;
+      closed = 0;
+      for (int q = 0; q < 4; q++) if (closed_cycle[q][ctu] > closed) closed = closed_cycle[q][ctu];
+      clear_early[target] = int'(closed - summary_a_cycle[ctu] - (clear_ack_cycle - clear_edge_cycle));
+      if (clear_ack_cycle >= closed) begin
+        fail($sformatf("STATUS write acknowledged at cycle %0d, not before CTU %0d closed at %0d", clear_ack_cycle, ctu, closed));
+        return;
+      end
+    end else if (summary_a_cycle[ctu] - start_cycle != clear_lead[target] || clear_offset[target] != offset) begin
+      fail($sformatf("CTU %0d summary %0d cycles after its start and write at offset %0d, not %0d and %0d as planned",
+                     ctu, summary_a_cycle[ctu] - start_cycle, clear_offset[target], clear_lead[target], offset));
+      return;
+    end
+    good = 1'b1;
+  endtask
+
+  // CTUs 0 to 4, then a read of STATUS. Replay 0 must keep both flags and
+  // replay 1, whose writes come CLEAR_LATE cycles after the summaries,
+  // must clear them. Replay 2 places each write so that it is acknowledged
+  // as its CTU closes, and later replays halve the offsets between the
+  // latest offset that kept a flag and the earliest that cleared it.
+  task automatic clear_replay(int replay, output bit good);
+    int offset [CLEAR_TARGETS];
+    logic [31:0] status;
+    logic [9:0] others;
+    bit kept;
+    good = 1'b0;
+    for (int t = 0; t < CLEAR_TARGETS; t++) begin
+      if (replay <= 1) offset[t] = CLEAR_LATE;
+      else if (replay == 2) offset[t] = clear_early[t];
+      else if (clear_lost[t] - clear_kept[t] > 1) offset[t] = clear_kept[t] + (clear_lost[t] - clear_kept[t]) / 2;
+      else offset[t] = clear_kept[t];
+    end
+    src_ctu_limit = 1;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = 1;
+    clear_target(0, replay, offset[0], good);
+    if (!good) return;
+    src_ctu_limit = clear_ctu[1] - 1;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = clear_ctu[1] - 1;
+    clear_target(1, replay, offset[1], good);
+    if (!good) return;
+    wait_drained(clear_ctu[1], 5000);
+    reg_read_word(REG_STATUS, status);
+
+    others = status_through(clear_ctu[1]);
+    for (int t = 0; t < CLEAR_TARGETS; t++) others[clear_bit[t]] = 1'b0;
+    if ((status & ~(32'h1 << clear_bit[0]) & ~(32'h1 << clear_bit[1])) !== {22'h0, others}) begin
+      fail($sformatf("STATUS %h after CTU %0d, expected %h with bits %0d and %0d free", status, clear_ctu[1],
+                     others, clear_bit[0], clear_bit[1]));
+    end
+    for (int t = 0; t < CLEAR_TARGETS; t++) begin
+      kept = status[clear_bit[t]];
+      if (replay == 0 && !kept) begin
+        fail($sformatf("STATUS bit %0d not set after CTU %0d, although its clear was acknowledged before the CTU closed",
+                       clear_bit[t], clear_ctu[t]));
+        good = 1'b0;
+      end
+      if (replay == 1 && kept) begin
+        fail($sformatf("STATUS bit %0d still set after a write of 1 %0d cycles after the summary of CTU %0d",
+                       clear_bit[t], clear_offset[t], clear_ctu[t]));
+        good = 1'b0;
+      end
+      if (kept && (!clear_kept_seen[t] || clear_offset[t] > clear_kept[t])) clear_kept[t] = clear_offset[t];
+      if (!kept && (!clear_lost_seen[t] || clear_offset[t] < clear_lost[t])) clear_lost[t] = clear_offset[t];
+      clear_kept_seen[t] |= kept;
+      clear_lost_seen[t] |= !kept;
+      if (clear_kept_seen[t] && clear_lost_seen[t] && clear_kept[t] >= clear_lost[t]) begin
+        fail($sformatf("STATUS bit %0d kept by a write at offset %0d but cleared by one at %0d", clear_bit[t],
+                       clear_kept[t], clear_lost[t]));
+        good = 1'b0;
+      end
+    end
+    $display("note: replay %0d: STATUS %h, bit %0d met a write at offset %0d and bit %0d one at offset %0d", replay,
+             status, clear_bit[0], clear_offset[0], clear_bit[1], clear_offset[1]);
+    if (status[9]) sticky_resets++;
+  endtask
+
+  // rst_n alone while CTU 5 streams in, then STATUS read first
+  task automatic reset_in_traffic();
+    longint start;
+    table_hold_from = MAX_CTUS;
+    src_ctu_limit = MAX_CTUS;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
+    start = cycle;
+    while (!(tables_ready[5] && rq_done == rq_tail && st_pos[0] >= first_beat_of(0, 5) + 100)) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail("CTU 5 does not stream in before rst_n");
+        dump_state();
+        break;
+      end
+    end
+    set_rst_n(1'b0);
+    repeat (8) @(posedge clk);
+    drivers_on = 1'b0;
+    src_pending = 1'b0;
+    st_pending = '{default: 1'b0};
+    repeat (40) @(posedge clk);
+    set_rst_n(1'b1);
+    reg_expect(REG_STATUS, 32'h0);
+  endtask
+
+  // The replays come first. The whole errors case then runs to 129 CTUs,
+  // most of them empty, so that the CTU count of every stream passes 127
+  // before the candidates of the last one.
   task automatic run_errors();
     logic [31:0] remaining;
-    cycle_limit = LONG_CYCLES;
-    start_case("errors");
+    bit good;
+    int replay;
+    cycle_limit = 2 * LONG_CYCLES;
+    clear_ctu = '{2, 4};
+    clear_bit = '{8, 9};
+    clear_kept_seen = '{default: 1'b0};
+    clear_lost_seen = '{default: 1'b0};
+    sticky_resets = 0;
     set_rst_n(1'b1);
+    reg_expect(REG_STATUS, 32'h0);
+
+    // replays
+    good = 1'b1;
+    for (replay = 0; replay < CLEAR_REPLAYS && good && !clears_found(); replay++) begin
+      if (replay > 0) reset_in_traffic();
+      table_hold_from = clear_ctu[1] + 1;
+      start_case("errors");
+      if (replay == 0) begin
+        aim_now(AIM_SATURATED);
+        expected_groups[AIM_SATURATED] = 1'b1;
+      end
+      clear_replay(replay, good);
+    end
+    if (!clears_found()) begin
+      fail($sformatf("no pair of STATUS writes one cycle apart that keep and clear each flag after %0d replays", replay));
+    end else if (clear_kept[1] != clear_kept[0]) begin
+      fail($sformatf("STATUS bit 9 is kept by a write at offset %0d at most, bit 8 at %0d: bit 9 is not raised in the cycle of the other flags, or loses to a write in that cycle",
+                     clear_kept[1], clear_kept[0]));
+    end else begin
+      $display("note: a STATUS write at offset %0d lands in the cycle the flags are raised and keeps bits 8 and 9, one at offset %0d clears them (%0d replays)",
+               clear_kept[0], clear_lost[0], replay);
+    end
+    if (sticky_resets == 0) fail("no rst_n met a set STATUS bit 9");
+
+    // the whole case
+    reset_in_traffic();
+    table_hold_from = MAX_CTUS;
+    start_case("errors");
     wait_case_done(LONG_CYCLES - 10000);
     check_counters();
-    remaining = {23'h0, expected_status} & ~32'h100;
+
+    // rst_reg_n alone keeps every flag
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (6) @(posedge clk_reg);
+    @(negedge clk_reg);
+    #2ns;
+    rst_reg_n = 1'b1;
+    reg_expect(REG_STATUS, {22'h0, expected_status});
+
+    // writes of 1 clear bit by bit
+    remaining = {22'h0, expected_status} & ~32'h100;
     reg_write_word(REG_STATUS, 32'h0000_0100);
+    reg_expect(REG_STATUS, remaining);
+    remaining &= ~32'h200;
+    reg_write_word(REG_STATUS, 32'h0000_0200);
     reg_expect(REG_STATUS, remaining);
     reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
     reg_expect(REG_STATUS, 32'h0);
@@ -1507,6 +2790,8 @@ module mde_tb;
     tags_set = 1'b1;
     held_gap[2] = 16;
     start_case("pause");
+    aim_now(AIM_UNSPLIT_EQUAL);
+    expected_groups[AIM_UNSPLIT_EQUAL] = 1'b1;
     src_ctu_limit = 3;
     for (int q = 0; q < 4; q++) st_ctu_limit[q] = q == 2 ? 0 : 1;
     set_rst_n(1'b1);
@@ -1571,6 +2856,8 @@ module mde_tb;
   task automatic run_ahead();
     longint start;
     start_case("ahead");
+    aim_now(AIM_QUAD_EQUAL);
+    expected_groups[AIM_QUAD_EQUAL] = 1'b1;
     st_stop[2] = first_beat_of(2, 11) + 96;
     set_rst_n(1'b1);
 
@@ -1614,6 +2901,12 @@ module mde_tb;
     strict_records = 1'b0;
     for (int q = 0; q < 4; q++) st_delay[q] = next_random(CH_SCENE) % 100;
     start_case(name);
+    for (int aim = 0; aim < AIM_KINDS; aim++) aim_list[aim] = aim;
+    aim_total = AIM_KINDS;
+    expected_groups[GROUP_WINDOW] = 1'b1;
+    fork
+      aim_thresholds(case_generation, -8, 0);
+    join_none
     set_rst_n(1'b1);
     wait_case_done(30000);
     check_counters();
@@ -1687,6 +2980,7 @@ module mde_tb;
       cand_data[q] = '0;
       st_delay[q] = 0;
       held_gap[q] = 0;
+      sweep_count[q] = 0;
       st_ctu_limit[q] = MAX_CTUS;
       st_stop[q] = MAX_BEATS;
       st_pos[q] = 0;
@@ -1714,6 +3008,7 @@ module mde_tb;
     src_ctu_limit = MAX_CTUS;
     src_gap_pct = 0;
     st_gap_pct = 0;
+    sweep_gaps = 1'b0;
     recon_ready_pct = 100;
     dec_ready_pct = 100;
     stall_start_pct = 0;
@@ -1725,6 +3020,8 @@ module mde_tb;
     recon_count = 0;
     summary_ctu = 0;
     records_ahead = 0;
+    dec_offer_cycle = 0;
+    for (int k = 0; k < 5; k++) kind_latest[k] = -1;
     expect_beat_b = 1'b0;
     recon_hold = 1'b0;
     dec_hold = 1'b0;
@@ -1749,13 +3046,35 @@ module mde_tb;
     reg_state = 0;
     reg_ack_seen = 1'b0;
     reg_wait = 0;
+    reg_ack_rise = 0;
+    reg_release_max = 0;
+    reg_release_wait = 0;
+    edge_time = 0;
+    clk_edge_ps = 0;
+    reg_edges = 0;
+    reg_edge_ps = 0;
+    clear_mask = '0;
+    clear_edge = 0;
+    clear_edge_cycle = -1;
+    clear_ack_cycle = -1;
+    release_ctu = -1;
+    release_cycle = -1;
+    threshold_now = 32'h0;
+    threshold_total = 0;
+    threshold_cut = -1;
+    threshold_cuts = 0;
+    threshold_before_cut = 32'h0;
+    judged_total = 0;
+    aim_total = 0;
+    expected_groups = '0;
+    groups_missed = 1'b0;
     $display("test %s seed %0d clk period %0d ps", test_name, seed, period_ps);
 
     fork
       begin : watchdog
         while (cycle < cycle_limit) begin
           repeat (1000) @(posedge clk);
-          if (judging && cycle - last_transfer_cycle > STALL_CYCLES) begin
+          if (judging && !sweeping && cycle - last_transfer_cycle > STALL_CYCLES) begin
             fail($sformatf("no transfer for %0d cycles", cycle - last_transfer_cycle));
             dump_state();
             last_transfer_cycle = cycle;
@@ -1786,10 +3105,15 @@ module mde_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     reg_wait_idle();
+    judge_thresholds();
 
     $display("FIGURE cycles %0d", cycle - start);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      if (groups_missed) $error("an expected group of ETHRESH checks checked nothing");
+    end
     $finish;
   end
 
