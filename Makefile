@@ -203,33 +203,9 @@ FINAL_SOURCE_mde_top       := eco
 FINAL_SOURCE := $(FINAL_SOURCE_$(LEVEL))
 export FINAL_SOURCE EXTRACT_CMD
 
-# A functional ECO takes the routed top named by ECO_START, brings in the
-# changed cones of the netlist synthesized here, and goes on to the same
-# final stage (see 'eco-top' below).
-ECO_START ?=
-ifneq ($(ECO_START),)
-FINAL_SOURCE := eco_route
-ECO_NETLIST  := $(B)/eco_netlist.v
-export ECO_START ECO_NETLIST ECO_HOOKS
-
-$(ECO_NETLIST): $(B)/synth.v $(ECO_START)/final.v scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --new $(B)/synth.v --layout $(ECO_START)/final.v \
-	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS),--lef $(lef)) --out $@
-
-ECO_PLACE_INPUTS = $(call stage_inputs,eco_place) flow/$(LEVEL)/place.tcl flow/padding.tcl $(ECO_HOOKS) \
-                   $(ECO_NETLIST) $(ECO_START)/final.odb $(ECO_START)/scan_chains.tsv $(RULES_TCL)
-ECO_ROUTE_INPUTS = $(call stage_inputs,eco_route) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl flow/padding.tcl \
-                   flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(B)/eco_place.odb $(RULES_TCL)
-
-$(B)/eco_place.stamp: $(ECO_PLACE_INPUTS) FORCE
-	$(call stamp,$(ECO_PLACE_INPUTS),$(LAYOUT_DONT_USE))
-$(B)/eco_route.stamp: $(ECO_ROUTE_INPUTS) FORCE
-	$(call stamp,$(ECO_ROUTE_INPUTS),$(LAYOUT_DONT_USE))
-endif
-
-# Release 1.2 adds spare-cell groups to the released layout of a level,
-# named by SPARE_START_<level>, and goes on to the same final stage (see
-# 'spares' below).
+# Spare-cell groups are added to the routed layout of a level, named by
+# SPARE_START_<level>, which then goes on to the same final stage (see
+# 'Spare cells' below).
 SPARES ?=
 ifeq ($(SPARES),1)
 SPARE_START  := $(SPARE_START_$(LEVEL))
@@ -251,25 +227,6 @@ spare-cells: $(B)/spares.odb
 spare-route: $(B)/spares_route.odb
 endif
 
-# Release 1.3 rewires spare cells of the final top of release 1.2, named by
-# METAL_START, fill included, and goes on to a final stage of its own,
-# flow/metal_final.tcl, that places no fill (see 'metal' below).
-METAL ?=
-ifeq ($(METAL),1)
-FINAL_SOURCE := metal
-export METAL_START
-
-METAL_INPUTS = $(call stage_inputs,metal) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/route.tcl \
-               flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(METAL_START) \
-               $(dir $(METAL_START))scan_chains.tsv $(RULES_TCL)
-
-$(B)/metal.stamp: $(METAL_INPUTS) FORCE
-	$(call stamp,$(METAL_INPUTS),$(LAYOUT_DONT_USE))
-
-.PHONY: metal
-metal: $(B)/metal.odb
-endif
-
 CTS_INPUTS   = $(call stage_inputs,cts) flow/padding.tcl flow/clock_report.tcl $(B)/place.odb $(RULES_TCL)
 ROUTE_INPUTS = $(call stage_inputs,route) flow/padding.tcl flow/clock_report.tcl flow/clock_layers.tcl $(B)/cts.odb $(RULES_TCL)
 ECO_INPUTS   = $(call stage_inputs,eco) flow/padding.tcl flow/parasitics.tcl flow/extract.tcl $(B)/route.odb \
@@ -283,13 +240,6 @@ $(B)/route.stamp: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE))
 $(B)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(LAYOUT_DONT_USE))
-ifeq ($(METAL),1)
-FINAL_INPUTS = flow/common.tcl flow/metal_final.tcl flow/$(LEVEL)/final.tcl $(SDC_FILE) $(KIT_VIEWS) \
-               $(LEVEL_INPUTS) flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl $(B)/metal.odb
-
-$(B)/final.odb: $(B)/final.stamp
-	$(call PNR_CMD,flow/metal_final.tcl,$(LOGS)/final.log) > /dev/null 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; }
-endif
 $(B)/final.stamp: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -539,9 +489,7 @@ EQUIV_STAGE   ?= place
 EQUIV_NETLIST ?=
 EQUIV_SOURCE  := $(or $(EQUIV_NETLIST),$(if $(filter synth,$(EQUIV_STAGE)),$(B)/synth.v,$(B)/$(EQUIV_STAGE).odb))
 
-# The metal top's spare flops that stand for new RTL registers are named
-# by EQUIV_REGISTERS for the layout stages, not for its own synthesis.
-EQUIV_REGISTERS := $(if $(and $(filter 1,$(METAL)),$(filter-out synth,$(EQUIV_STAGE))),flow/$(LEVEL)/metal_registers.tsv)
+EQUIV_REGISTERS :=
 
 .PHONY: equiv
 equiv: $(EQUIV_SOURCE) $(B)/synth.v $(BLOCK_LEFS) $(EQUIV_REGISTERS)
@@ -704,109 +652,51 @@ flat:
 	fi
 
 # ----------------------------------------------------------------------------
-# Release 1.1: functional ECO of the routed top
+# Spare cells
 # ----------------------------------------------------------------------------
 
-# The RTL, bench and model of release 1.0 stay as they are, and make still
-# builds its databases from them. The changes of release 1.1 stand as one
-# patch, applied to a copy under build/eco/src. The ECO stages start from
-# the routed 1.0 top in build/mde_top and build into build/eco/mde_top. The
-# partition and the rules are shared through links and never rebuilt there.
-ECO_PATCH       := eco/release_1_1.patch
-ECO_BUILD       := $(BUILD)/eco
-ECO_SOURCE      := $(ECO_BUILD)/src
-ECO_FOLDERS     := rtl tb model sim tests
-ECO_COPY_INPUTS  = $(ECO_PATCH) $(shell find $(ECO_FOLDERS) -type f | sort)
-
-$(ECO_BUILD)/source.stamp: FORCE
-	@mkdir -p $(ECO_BUILD)
-	@{ sha256sum $(ECO_COPY_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
-
-$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.stamp
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_FOLDERS) $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	touch $@
-
-ECO_MAKE = $(MAKE) LEVEL=mde_top BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/mde_top TB_DIR=$(ECO_SOURCE)/tb \
-           RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | xargs)" ROUTED_IMAGE=doc/images/mde_top_eco_routed.png
-
-.PHONY: eco-source eco-links eco-top eco-picture
-eco-source: $(ECO_SOURCE)/applied
-
-eco-links:
-	@mkdir -p $(ECO_BUILD)
-	@ln -sfn ../mde_partition $(ECO_BUILD)/mde_partition
-	@ln -sfn ../rules $(ECO_BUILD)/rules
-
-# ECO_TARGETS names what the ECO level builds, its final database and
-# views by default; 'make eco-top ECO_TARGETS=scanshift' runs a check there,
-# and ECO_TARGETS=image-routed draws doc/images/mde_top_eco_routed.png.
-ECO_TARGETS ?= final views
-eco-top: eco-source eco-links
-	$(MAKE) LEVEL=mde_partition final views
-	$(MAKE) LEVEL=mde_top final views
-	$(ECO_MAKE) $(ECO_TARGETS)
-
-# Picture of the new cells over the top region, from x = 300 to 500 um,
-# which holds every new cell but the repeaters of the long input wires
-ECO_PICTURE := doc/images/mde_top_eco_cells.png
-
-$(ECO_PICTURE): scripts/eco_picture.py $(ECO_BUILD)/mde_top/final.def $(BUILD)/mde_top/final.def
-	python3 scripts/eco_picture.py --start $(BUILD)/mde_top/final.def --eco $(ECO_BUILD)/mde_top/final.def \
-	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_VIEWS)/mde_partition.lef,--lef $(lef)) \
-	    --scale 5 --window 300 500 --out $(ECO_BUILD)/eco_cells.svg
-	convert $(ECO_BUILD)/eco_cells.svg -strip $@
-
-eco-picture: $(ECO_PICTURE)
-
-# ----------------------------------------------------------------------------
-# Release 1.2: spare cells on the released levels
-# ----------------------------------------------------------------------------
-
-# The partition takes its groups on its routed database of release 1.0,
-# the top on the routed ECO top of release 1.1, both before fill, since the
-# final stage does nothing but fill, extraction and views. Each builds into
-# build/spares. The spare top is placed, timed and merged with the spare
-# partition's views and GDS. The synthesized netlists, their stamps and
-# stages are those of the released levels, linked in, since synthesis is
-# not run again. The stages are copied, not linked: the equivalence
-# checker takes no hints through a symbolic link. They are copied once the
-# released levels are built, so that a build from empty finds them.
+# The partition takes its groups on its routed database, the top on its
+# routed repair, both before fill, since the final stage does nothing but
+# fill, extraction and views. Each builds into build/spares. The spare top
+# is placed, timed and merged with the spare partition's views and GDS.
+# The synthesized netlists, their stamps and stages are those of the
+# levels without spares, linked in, since synthesis is not run again. The
+# stages are copied, not linked: the equivalence checker takes no hints
+# through a symbolic link. They are copied once the levels are built, so
+# that a build from empty finds them.
 SPARE_BUILD := $(BUILD)/spares
 SPARE_START_mde_partition := $(BUILD)/mde_partition/route.odb
-SPARE_START_mde_top       := $(ECO_BUILD)/mde_top/eco_route.odb
+SPARE_START_mde_top       := $(BUILD)/mde_top/eco.odb
 SPARE_TARGETS ?= final views
 
 SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) SPARES=1 \
              SPARE_START_mde_partition=$(SPARE_START_mde_partition) SPARE_START_mde_top=$(SPARE_START_mde_top)
-SPARE_TOP_SOURCES = TB_DIR=$(ECO_SOURCE)/tb RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | xargs)" \
-                    ROUTED_IMAGE=doc/images/mde_top_spares_routed.png
+SPARE_TOP_SOURCES = ROUTED_IMAGE=doc/images/mde_top_spares_routed.png
 
 .PHONY: spare-links spare-partition spare-top
 spare-links:
 	@mkdir -p $(SPARE_BUILD)/mde_partition $(SPARE_BUILD)/mde_top
 	@ln -sfn ../rules $(SPARE_BUILD)/rules
-	@for item in synth.stamp synth.v; do \
-	    ln -sfn ../../mde_partition/$$item $(SPARE_BUILD)/mde_partition/$$item; \
-	    ln -sfn ../../eco/mde_top/$$item $(SPARE_BUILD)/mde_top/$$item; \
-	done
 	@for level in mde_partition mde_top; do \
+	    for item in synth.stamp synth.v; do \
+	        ln -sfn ../../$$level/$$item $(SPARE_BUILD)/$$level/$$item; \
+	    done; \
 	    if [ -L $(SPARE_BUILD)/$$level/synth_stages ]; then rm -f $(SPARE_BUILD)/$$level/synth_stages; fi; \
+	    rsync -a --delete $(BUILD)/$$level/synth_stages/ $(SPARE_BUILD)/$$level/synth_stages/; \
 	done
-	@rsync -a --delete $(BUILD)/mde_partition/synth_stages/ $(SPARE_BUILD)/mde_partition/synth_stages/
-	@rsync -a --delete $(ECO_BUILD)/mde_top/synth_stages/ $(SPARE_BUILD)/mde_top/synth_stages/
 
 spare-partition:
 	$(MAKE) LEVEL=mde_partition final views
+	$(MAKE) LEVEL=mde_top synth
 	$(MAKE) spare-links
 	$(SPARE_MAKE) LEVEL=mde_partition $(SPARE_TARGETS)
 
 # SPARE_TARGETS names what each spare level builds, its final database
 # and views by default; 'make spare-top SPARE_TARGETS=scanshift' runs a
 # check at the top, with the spare partition built first.
-spare-top: eco-top
+spare-top:
+	$(MAKE) LEVEL=mde_partition final views
+	$(MAKE) LEVEL=mde_top final views
 	$(MAKE) spare-links
 	$(SPARE_MAKE) LEVEL=mde_partition final views
 	$(SPARE_MAKE) LEVEL=mde_top $(SPARE_TOP_SOURCES) $(SPARE_TARGETS)
@@ -822,7 +712,7 @@ doc/images/mde_partition_spares.png: scripts/eco_picture.py $(SPARE_BUILD)/mde_p
 	convert $(SPARE_BUILD)/mde_partition_spares.svg -colors 16 -strip $@
 
 doc/images/mde_top_spares.png: scripts/eco_picture.py $(SPARE_BUILD)/mde_top/final.def
-	python3 scripts/eco_picture.py --start $(ECO_BUILD)/mde_top/eco_route.def --eco $(SPARE_BUILD)/mde_top/final.def \
+	python3 scripts/eco_picture.py --start $(BUILD)/mde_top/eco.def --eco $(SPARE_BUILD)/mde_top/final.def \
 	    $(SPARE_PICTURE_LEFS) --scale 5 --window 330 468 --new-name spare --out $(SPARE_BUILD)/mde_top_spares.svg
 	convert $(SPARE_BUILD)/mde_top_spares.svg -colors 16 -strip $@
 
@@ -830,8 +720,8 @@ doc/images/mde_top_spares.png: scripts/eco_picture.py $(SPARE_BUILD)/mde_top/fin
 spare-pictures: $(SPARE_PICTURES)
 
 # The project's layout checks of both spare levels, on the databases built:
-# each start against its released level, the floorplan targets with the
-# utilization judged at the floorplan of release 1.0, the rules, the SLVT
+# each start against its level without spares, the floorplan targets with
+# the utilization judged at the level's floorplan, the rules, the SLVT
 # share and the spare report.
 SPARE_PARTITION := $(SPARE_BUILD)/mde_partition
 SPARE_TOP       := $(SPARE_BUILD)/mde_top
@@ -841,7 +731,7 @@ PARTITION_FLOORPLAN_SETTINGS := $(foreach stage,floorplan grid place,--settings 
 .PHONY: spare-checks
 spare-checks:
 	python3 scripts/start_check.py --start $(BUILD)/mde_partition/route.def --released $(BUILD)/mde_partition/final.def
-	python3 scripts/start_check.py --start $(ECO_BUILD)/mde_top/eco_route.def --released $(ECO_BUILD)/mde_top/final.def
+	python3 scripts/start_check.py --start $(BUILD)/mde_top/eco.def --released $(BUILD)/mde_top/final.def
 	python3 scripts/check_floorplan.py --level partition --def $(SPARE_PARTITION)/final.def \
 	    --floorplan-def $(BUILD)/mde_partition/floorplan.def $(PARTITION_FLOORPLAN_SETTINGS) \
 	    --rules $(RULES_DIR)/rules.json
@@ -860,103 +750,23 @@ spare-checks:
 	    --settings flow/mde_top/spares.tcl --settings flow/mde_top/place.tcl
 
 # ----------------------------------------------------------------------------
-# Release 1.3: metal-only ECO of the spare top
-# ----------------------------------------------------------------------------
-
-# The changes of release 1.3 stand as one more patch, applied after the
-# release 1.1 patch to a copy under build/metal/src. The patched RTL is
-# synthesized there with the top's settings, for the equivalence check and
-# sign-off; the layout does not take that netlist. The metal stage starts
-# from the final top of release 1.2 in build/spares/mde_top, fill included,
-# rewires spare cells by the rules of flow/mde_top/metal.tcl and builds
-# into build/metal/mde_top. The spare partition and the rules are shared
-# through links and never rebuilt there.
-METAL_PATCH  := eco/release_1_3.patch
-METAL_BUILD  := $(BUILD)/metal
-METAL_SOURCE := $(METAL_BUILD)/src
-METAL_START_TOP := $(SPARE_BUILD)/mde_top/final.odb
-
-$(METAL_BUILD)/source.stamp: FORCE
-	@mkdir -p $(METAL_BUILD)
-	@{ sha256sum $(ECO_COPY_INPUTS) $(METAL_PATCH); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of the release 1.3 sources changed"; fi
-
-$(METAL_SOURCE)/applied: $(METAL_BUILD)/source.stamp
-	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
-	cp -r $(ECO_FOLDERS) $(METAL_SOURCE)/
-	patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(METAL_PATCH)
-	touch $@
-
-METAL_MAKE = $(MAKE) LEVEL=mde_top BUILD=$(METAL_BUILD) METAL=1 METAL_START=$(METAL_START_TOP) \
-             TB_DIR=$(METAL_SOURCE)/tb RTL_FILES="$$(ls $(METAL_SOURCE)/rtl/*.sv | sort | xargs)" \
-             ROUTED_IMAGE=doc/images/mde_top_metal_routed.png
-
-.PHONY: metal-source metal-links metal-top
-metal-source: $(METAL_SOURCE)/applied
-
-metal-links:
-	@mkdir -p $(METAL_BUILD)
-	@ln -sfn ../spares/mde_partition $(METAL_BUILD)/mde_partition
-	@ln -sfn ../rules $(METAL_BUILD)/rules
-
-# METAL_TARGETS names what the metal top builds: the resynthesized
-# netlist of the patched RTL, which sign-off and the equivalence check
-# take, and the final database and views by default; 'make metal-top
-# METAL_TARGETS=scanshift' runs a check there, with release 1.2 built
-# first.
-METAL_TARGETS ?= synth final views
-metal-top: metal-source metal-links spare-top
-	$(METAL_MAKE) $(METAL_TARGETS)
-
-# Layout checks of the metal top: the metal check against its start, the
-# floorplan check (utilization on the 1.0 floorplan DEF), the rules, the
-# SLVT share and the spare report, whose groups keep their places
-METAL_TOP := $(METAL_BUILD)/mde_top
-.PHONY: metal-checks
-metal-checks:
-	python3 scripts/metal_check.py --start $(SPARE_TOP)/final.def --metal $(METAL_TOP)/final.def \
-	    --nets $(METAL_TOP)/reports/metal_nets.rpt
-	python3 scripts/check_floorplan.py --level top --def $(METAL_TOP)/final.def \
-	    --floorplan-def $(BUILD)/mde_top/floorplan.def --lef $(SPARE_PARTITION_LEF) \
-	    $(foreach stage,floorplan grid place,--settings flow/mde_top/$(stage).tcl) --rules $(RULES_DIR)/rules.json
-	python3 scripts/mfg_rules.py check --level top --def $(METAL_TOP)/final.def \
-	    --lef $(SPARE_PARTITION_LEF) --lef $(METAL_TOP)/views/mde_top.lef --rules $(RULES_DIR)/rules.json
-	python3 scripts/vt_share.py $(METAL_TOP)/final.def
-
-# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # Every view that chip integration takes, in one folder with a manifest.
-# The views are taken from the databases that sign-off judged. A level is
-# built here only when its final views are missing, so that a changed flow
-# script never re-routes a level between sign-off and hand-off. The copies
-# follow a content stamp of those outputs. RELEASE names the release
-# handed off: 1.3, the metal ECO top on the spare partition, 1.2, both
-# levels with spare cells, 1.1, the ECO top, or 1.0, the top as first
-# signed off. Releases 1.0 and 1.1 share the partition, and so do 1.2 and
-# 1.3.
-RELEASE         ?= 1.3
+# The views are taken from the databases that sign-off judged, the spare
+# levels. A level is built here only when its final views are missing, so
+# that a changed flow script never re-routes a level between sign-off and
+# hand-off. The copies follow a content stamp of those outputs. Earlier
+# releases are handed off from the commits that the README names.
+RELEASE         ?= 1.4
 HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
-TOP_BUILD_1.0   := $(BUILD)/mde_top
-TOP_BUILD_1.1   := $(BUILD)/eco/mde_top
-TOP_BUILD_1.2   := $(SPARE_BUILD)/mde_top
-TOP_BUILD_1.3   := $(METAL_BUILD)/mde_top
-TOP_MAKE_1.0    := $(MAKE) LEVEL=mde_top final views
-TOP_MAKE_1.1    := $(MAKE) eco-top
-TOP_MAKE_1.2    := $(MAKE) spare-top
-TOP_MAKE_1.3    := $(MAKE) metal-top
-PARTITION_BUILD_1.0 := $(BUILD)/mde_partition
-PARTITION_BUILD_1.1 := $(BUILD)/mde_partition
-PARTITION_BUILD_1.2 := $(SPARE_BUILD)/mde_partition
-PARTITION_BUILD_1.3 := $(SPARE_BUILD)/mde_partition
-PARTITION_MAKE_1.0  := $(MAKE) LEVEL=mde_partition final views
-PARTITION_MAKE_1.1  := $(MAKE) LEVEL=mde_partition final views
-PARTITION_MAKE_1.2  := $(MAKE) spare-partition
-PARTITION_MAKE_1.3  := $(MAKE) spare-partition
+TOP_BUILD_1.4   := $(SPARE_BUILD)/mde_top
+TOP_MAKE_1.4    := $(MAKE) spare-top
+PARTITION_BUILD_1.4 := $(SPARE_BUILD)/mde_partition
+PARTITION_MAKE_1.4  := $(MAKE) spare-partition
 TOP_BUILD       := $(TOP_BUILD_$(RELEASE))
 PARTITION_BUILD := $(PARTITION_BUILD_$(RELEASE))
 
@@ -977,7 +787,7 @@ HANDOFF_FILES     := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP) $(HANDOFF_PARTIT
 
 # Level outputs
 $(HANDOFF_WORK)/levels.stamp: FORCE
-	@test -n "$(TOP_BUILD)" || { echo "handoff: unknown release '$(RELEASE)', give 1.0, 1.1, 1.2 or 1.3"; exit 1; }
+	@test -n "$(TOP_BUILD)" || { echo "handoff: release '$(RELEASE)' is not built by this commit"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	@ls $(call level_outputs,$(PARTITION_BUILD),mde_partition) > /dev/null 2>&1 || $(PARTITION_MAKE_$(RELEASE))
 	@ls $(call level_outputs,$(TOP_BUILD),mde_top) > /dev/null 2>&1 || $(TOP_MAKE_$(RELEASE))
@@ -1052,14 +862,11 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 # Both levels from a clean build to GDS, the whole sign-off of each, the
 # partition first since the top's check of levels reads its run, and the
-# project's own checks. The release 1.1 ECO of the top follows, then the
-# release 1.2 spare levels, each with its own sign-off and the same checks.
-# It runs outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
-# the same runs.
+# project's own checks. The spare levels follow, each with its own
+# sign-off and the same checks. It runs outside CI. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the same runs.
 SIGNOFF_FLAGS ?=
-ECO_TOP       := $(ECO_BUILD)/mde_top
 PARTITION_LEF := $(BUILD)/mde_partition/views/mde_partition.lef
-TOP_FLOORPLAN_SETTINGS := $(foreach stage,floorplan grid place,--settings flow/mde_top/$(stage).tcl)
 
 signoff:
 	$(MAKE) LEVEL=mde_partition final views
@@ -1080,21 +887,6 @@ signoff:
 	$(MAKE) gatecheck
 	$(MAKE) flat
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top/report.json
-	$(MAKE) eco-top
-	signoff run signoff/mde_top_eco.toml $(SIGNOFF_FLAGS)
-	python3 scripts/check_floorplan.py --level top --def $(ECO_TOP)/final.def \
-	    --floorplan-def $(BUILD)/mde_top/floorplan.def --lef $(PARTITION_LEF) $(TOP_FLOORPLAN_SETTINGS) \
-	    --rules $(RULES_DIR)/rules.json
-	python3 scripts/mfg_rules.py check --level top --def $(ECO_TOP)/final.def \
-	    --lef $(PARTITION_LEF) --lef $(ECO_TOP)/views/mde_top.lef --rules $(RULES_DIR)/rules.json
-	python3 scripts/vt_share.py $(ECO_TOP)/final.def
-	$(MAKE) eco-top ECO_TARGETS="scanshift SCANSHIFT_STAGE=final"
-	$(MAKE) eco-top ECO_TARGETS="xcheck"
-	$(MAKE) eco-top ECO_TARGETS="xcheck XCHECK_VIEW=netlist"
-	$(MAKE) eco-top ECO_TARGETS="gatecheck"
-	$(MAKE) eco-top ECO_TARGETS="flat"
-	$(MAKE) eco-top ECO_TARGETS="equiv EQUIV_STAGE=final"
-	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top_eco/report.json
 	$(MAKE) spare-top
 	signoff run signoff/mde_partition_spares.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/mde_top_spares.toml $(SIGNOFF_FLAGS)
@@ -1107,15 +899,5 @@ signoff:
 	$(MAKE) spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \
 	    $(BUILD)/signoff/mde_top_spares/report.json
-	$(MAKE) metal-top
-	signoff run signoff/mde_top_metal.toml $(SIGNOFF_FLAGS)
-	$(MAKE) metal-checks
-	$(MAKE) metal-top METAL_TARGETS="scanshift SCANSHIFT_STAGE=final"
-	$(MAKE) metal-top METAL_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
-	$(MAKE) metal-top METAL_TARGETS="flat"
-	$(MAKE) metal-top METAL_TARGETS="equiv EQUIV_STAGE=synth"
-	$(MAKE) metal-top METAL_TARGETS="equiv EQUIV_STAGE=final"
-	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \
-	    $(BUILD)/signoff/mde_top_metal/report.json
 
 .PHONY: signoff

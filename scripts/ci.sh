@@ -112,39 +112,10 @@ step flat_timing gate flat_timing -- make flat
 step equivalence_top make LEVEL=mde_top equiv EQUIV_STAGE=final
 
 # ----------------------------------------------------------------------------
-# Release 1.1 ECO of the top
+# Spare cells
 # ----------------------------------------------------------------------------
 
-# The patched RTL and bench first, then the ECO on the routed top and the
-# same checks as above on its result
-E=$BUILD/eco/mde_top
-step eco_source make eco-source
-step function_eco signoff_only signoff/mde_top_eco.toml eco lock,design,bench
-step flow_eco make eco-top
-step floorplan_eco gate floorplan_eco -- python3 scripts/check_floorplan.py --level top \
-    --def "$E/final.def" --floorplan-def "$T/floorplan.def" --lef "$PARTITION_LEF" \
-    --settings flow/mde_top/floorplan.tcl --settings flow/mde_top/grid.tcl \
-    --settings flow/mde_top/place.tcl \
-    --rules "$BUILD/rules/rules.json"
-step rules_eco gate rules_eco -- python3 scripts/mfg_rules.py check --level top \
-    --def "$E/final.def" --lef "$PARTITION_LEF" --lef "$E/views/mde_top.lef" \
-    --rules "$BUILD/rules/rules.json"
-step vt_eco python3 scripts/vt_share.py "$E/final.def"
-step scan_eco make eco-top ECO_TARGETS="scanshift SCANSHIFT_STAGE=final"
-step setup_eco gate routed_setup_eco -- python3 scripts/report_value.py \
-    "$E/reports/final_timing.rpt" setup_wns_ps --min 0
-step hold_eco gate routed_hold_eco -- python3 scripts/report_value.py \
-    "$E/reports/final_timing.rpt" hold_wns_ps --min 0
-step drc_eco gate router_drc_eco -- python3 scripts/report_value.py \
-    "$E/reports/route_checks.rpt" router_markers --max 0
-step flat_timing_eco gate flat_timing_eco -- make eco-top ECO_TARGETS=flat
-step equivalence_eco make eco-top ECO_TARGETS="equiv EQUIV_STAGE=final"
-
-# ----------------------------------------------------------------------------
-# Release 1.2 spare cells
-# ----------------------------------------------------------------------------
-
-# Spare groups on the routed partition and ECO top, the early sign-off of
+# Spare groups on the routed partition and top, the early sign-off of
 # each placed spare level, and the same checks with the spare report
 SP=$BUILD/spares/mde_partition
 ST=$BUILD/spares/mde_top
@@ -155,7 +126,7 @@ step early_spare_partition signoff run signoff/mde_partition_spares.toml --early
 step early_spare_top signoff run signoff/mde_top_spares.toml --early "$ST/spares.def" \
     --out "$OUT/early_spare_top" -j "$CORES"
 step start_spare_partition python3 scripts/start_check.py --start "$P/route.def" --released "$P/final.def"
-step start_spare_top python3 scripts/start_check.py --start "$E/eco_route.def" --released "$E/final.def"
+step start_spare_top python3 scripts/start_check.py --start "$T/eco.def" --released "$T/final.def"
 step floorplan_spare_partition python3 scripts/check_floorplan.py --level partition \
     --def "$SP/final.def" --floorplan-def "$P/floorplan.def" \
     --settings flow/mde_partition/floorplan.tcl --settings flow/mde_partition/grid.tcl \
@@ -189,28 +160,6 @@ done
 step flat_timing_spares make spare-top SPARE_TARGETS=flat
 step equivalence_spare_partition make spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
 step equivalence_spare_top make spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
-
-# ----------------------------------------------------------------------------
-# Release 1.3 metal-only ECO
-# ----------------------------------------------------------------------------
-
-# The patched RTL's sign-off groups, the metal stage on the final spare top
-# and its checks. The equivalence steps prove the resynthesized netlist
-# and the metal netlist against the patched RTL.
-M=$BUILD/metal/mde_top
-step metal_source make metal-source
-step function_metal signoff_only signoff/mde_top_metal.toml metal lock,design,bench
-step flow_metal make metal-top
-step check_tests_layouts bash scripts/test_checks.sh --cases layouts
-step checks_metal make metal-checks
-step scan_metal make metal-top METAL_TARGETS="scanshift SCANSHIFT_STAGE=final"
-step reset_metal make metal-top METAL_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
-step setup_metal python3 scripts/report_value.py "$M/reports/final_timing.rpt" setup_wns_ps --min 0
-step hold_metal python3 scripts/report_value.py "$M/reports/final_timing.rpt" hold_wns_ps --min 0
-step drc_metal python3 scripts/report_value.py "$M/reports/route_checks.rpt" router_markers --max 0
-step flat_timing_metal make metal-top METAL_TARGETS=flat
-step equivalence_metal_synth make metal-top METAL_TARGETS="equiv EQUIV_STAGE=synth"
-step equivalence_metal make metal-top METAL_TARGETS="equiv EQUIV_STAGE=final"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

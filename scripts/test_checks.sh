@@ -274,7 +274,7 @@ for level in partition top; do
     rm -f "$scratch/spare_$level.def"
 done
 
-# Start of the spare partition against its released level, and a copy of
+# Start of the spare partition against its level without spares, and a copy of
 # the start with one cell shifted by a site
 start_def=$build/mde_partition/route.def
 released_def=$build/mde_partition/final.def
@@ -290,58 +290,6 @@ else
     fail "start check: $start_def or $released_def is missing, so neither case ran"
 fi
 
-# The metal top against its start, and copies of it with one fill cell
-# moved by a site and with one unlisted net's wire moved
-metal_def=$build/metal/mde_top/final.def
-metal_nets=$build/metal/mde_top/reports/metal_nets.rpt
-metal_start=$build/spares/mde_top/final.def
-if [ -f "$metal_def" ] && [ -f "$metal_nets" ] && [ -f "$metal_start" ]; then
-    metal_check() { python3 "$root/scripts/metal_check.py" --start "$metal_start" --nets "$metal_nets" "$@"; }
-    expect "metal check good" 0 "M-cells PASS M-held PASS M-listed PASS M-special PASS M-layers PASS" -- \
-        metal_check --metal "$metal_def"
-    awk 'moved == 0 && /^ *- FILLER.* \+ PLACED \( [0-9]+ / { match($0, /\( [0-9]+ /); x = substr($0, RSTART + 2, RLENGTH - 3) + 54;
-         sub(/\( [0-9]+ /, "( " x " "); moved = 1 } { print }' "$metal_def" > "$scratch/metal_fill.def"
-    expect "metal check fill moved" 1 "M-cells FAIL M-held PASS" -- metal_check --metal "$scratch/metal_fill.def"
-    python3 - "$metal_def" "$metal_nets" "$scratch/metal_wire.def" <<'PY'
-import re, sys
-text = open(sys.argv[1]).read()
-listed = {line.strip() for line in open(sys.argv[2]) if line.strip() and not line.startswith("#")}
-start = text.index("\nNETS ")
-for match in re.finditer(r"^    - (\S+) .*?\+ ROUTED (\w+) \( (\d+) ", text[start:], re.M | re.S):
-    if match.group(1) not in listed and not match.group(1).startswith("spare_"):
-        at = start + match.start(3)
-        text = text[:at] + str(int(match.group(3)) + 36) + text[at + len(match.group(3)):]
-        break
-open(sys.argv[3], "w").write(text)
-PY
-    expect "metal check wire moved" 1 "M-cells PASS M-held FAIL" -- metal_check --metal "$scratch/metal_wire.def"
-    rm -f "$scratch/metal_fill.def" "$scratch/metal_wire.def"
-else
-    fail "metal check: $metal_def, $metal_nets or $metal_start is missing, so none of its cases ran"
-fi
-
-# Equivalence of the metal netlist with the patched RTL, on a copy whose
-# status[9] flop has lost its reset term. It runs last, since it leaves
-# its own outputs in the metal top's equivalence folder.
-metal_netlist=$build/metal/mde_top/final.v
-if [ -f "$metal_netlist" ]; then
-    awk '/spare_g17_aoi21 \(/ { found = 1 } found && /\.B\(net2850\)/ { sub(/\.B\(net2850\)/, ".B(spare_g17_low)"); found = 0; cut = 1 }
-         { print } END { exit !cut }' "$metal_netlist" > "$scratch/metal_reset.v"
-    if [ $? -ne 0 ]; then
-        fail "equivalence metal reset term removed: the case was not made"
-    else
-        make -C "$root" metal-top METAL_TARGETS="equiv EQUIV_STAGE=final EQUIV_NETLIST=$scratch/metal_reset.v" \
-            > "$scratch/metal_equiv.log" 2>&1
-        if [ $? -ne 0 ] && grep -q "not equivalent" "$scratch/metal_equiv.log"; then
-            pass "equivalence metal reset term removed"
-        else
-            fail "equivalence metal reset term removed: not found different"
-            tail -20 "$scratch/metal_equiv.log" | sed 's/^/      /'
-        fi
-    fi
-else
-    fail "equivalence metal: $metal_netlist is missing, so its case did not run"
-fi
 fi  # layouts
 
 if [ "$selection" != layouts ]; then

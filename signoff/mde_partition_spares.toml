@@ -1,11 +1,11 @@
 # ==============================================================================
-# mde_partition_spares.toml    Release 1.2 spare partition sign-off
+# mde_partition_spares.toml    Spare partition sign-off
 # ==============================================================================
 
 include = "signoff/mde_partition.limits.toml"
 design  = "designs/mde_partition.json"
 
-# The synthesized netlist is release 1.0's, copied with its stamp
+# The synthesized netlist is the partition's, copied with its stamp
 [files]
 synth = "build/spares/mde_partition/synth.v"
 def   = "build/spares/mde_partition/final.def"
@@ -148,7 +148,7 @@ reason = "a forwarded message always leaves with hop 0, since the outer partitio
 # Frozen start
 # ------------------------------------------------------------------------------
 
-# The routed partition of release 1.0 before fill, since its final stage
+# The routed partition before fill, since its final stage
 # adds nothing but fill. Sign-off counts every cell with a clock pin as a
 # sink, so the spare flops stand as added sinks although their clocks are
 # tied low and no cell of the tree changes.
@@ -156,7 +156,7 @@ reason = "a forwarded message always leaves with hop 0, since the outer partitio
 start  = "build/mde_partition/route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
-reason = "spare groups of release 1.2 (Johor-MDE Specification, section 13): new cells in free sites, flops with clocks tied low and off the chains"
+reason = "spare groups (Johor-MDE Specification, section 13): new cells in free sites, flops with clocks tied low and off the chains"
 
 # ------------------------------------------------------------------------------
 # Goals of the spare stage

@@ -141,15 +141,3 @@ reason = "held stable by the host side while its request is up; the engine takes
 scheme = "qualified"
 from   = ["u_register_port.engine_rdata"]
 reason = "held stable by the engine while its acknowledge is up; the host side takes it after the synchronized acknowledge"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
-          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
-          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
-          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register is wider than 16 bits, and bits above a register's width are ignored on write (Johor-MDE Interface, section 7.2)"

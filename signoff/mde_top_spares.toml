@@ -1,11 +1,11 @@
 # ==============================================================================
-# mde_top_spares.toml    Release 1.2 spare top sign-off
+# mde_top_spares.toml    Spare top sign-off
 # ==============================================================================
 
 include = "signoff/mde_top.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 
-# The synthesized netlist is release 1.1's, copied with its stamp
+# The synthesized netlist is the top's, copied with its stamp
 [files]
 synth = "build/spares/mde_top/synth.v"
 def   = "build/spares/mde_top/final.def"
@@ -149,15 +149,15 @@ reason = "held stable by the engine while its acknowledge is up; the host side t
 # Frozen start
 # ------------------------------------------------------------------------------
 
-# The routed ECO top of release 1.1 before fill, since its final stage adds
+# The top's routed repair before fill, since its final stage adds
 # nothing but fill. Sign-off counts every cell with a clock pin as a sink,
 # so the spare flops stand as added sinks although their clocks are tied
 # low and no cell of the tree changes.
 [frozen]
-start  = "build/eco/mde_top/eco_route.def"
+start  = "build/mde_top/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
-reason = "spare groups of release 1.2 (Johor-MDE Specification, section 13): new cells in free sites of the top region, flops with clocks tied low and off the chains"
+reason = "spare groups (Johor-MDE Specification, section 13): new cells in free sites of the top region, flops with clocks tied low and off the chains"
 
 # ------------------------------------------------------------------------------
 # Goals of the spare stage
