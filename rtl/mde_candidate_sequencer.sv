@@ -131,6 +131,8 @@ module mde_candidate_sequencer #(
     logic       first_try;
     logic       first_go;
     logic       first_wait;
+    logic       first_offer;
+    logic       change_close;
     logic       beat_go;
     logic       end_by_last;
     logic       ctu_close;
@@ -144,9 +146,16 @@ module mde_candidate_sequencer #(
     first_try = first_position & (hold | accept);
     first_go = first_try & first_admit;
     first_wait = first_try & ~first_admit;
+    first_offer = (first_close | first_change) ? admit_close : admit_same;
     beat_go = accept & ~first_position;
     end_by_last = beat_go & position == 7'd95 & last_flag;
-    ctu_close = (first_go & (first_close | first_change)) | end_by_last;
+
+    // A sequence change closes the open CTU on the conditions of a close
+    // token. When its own CTU cannot take it yet, it closes alone and stays
+    // in the port register, where it comes back as a first beat of the new
+    // open CTU.
+    change_close = first_try & first_change & ~admit_change & admit_close;
+    ctu_close = (first_go & (first_close | first_change)) | change_close | end_by_last;
 
     // Ready is a register, so the first beat after a candidate or a close
     // token is offered ready ahead of time on the conditions for the open
@@ -163,7 +172,7 @@ module mde_candidate_sequencer #(
         next.ready = FULL_RATE;
       end
     end else if (first_position) begin
-      next.ready = valid ? first_admit : admit_same;
+      next.ready = valid ? first_offer : admit_same;
     end else begin
       next.ready = 1'b1;
     end
@@ -187,10 +196,10 @@ module mde_candidate_sequencer #(
     next.open_ctu = ctu_close ? open_ctu + 2'd1 : open_ctu;
     next.candidate_bank = (first_go && !first_close) ? open_bank ^ first_change : candidate_bank;
 
-    next.port_valid = first_go | beat_go;
+    next.port_valid = first_go | beat_go | change_close;
     next.port_first = first_go & ~first_close;
-    next.port_close = first_go & first_close;
-    next.port_change = first_go & first_change;
+    next.port_close = (first_go & first_close) | change_close;
+    next.port_change = (first_go & first_change) | change_close;
     next.port_end = end_by_last;
     next.ctu_close = ctu_close;
     next.last_beat = beat_go & position == 7'd95;

@@ -54,17 +54,19 @@ module mde_register_host (
   );
 
   // Four-phase sequence
-  logic start;
-  logic finish;
+  logic        start;
+  logic        finish;
+  logic        acknowledge;
+  logic [31:0] read_data;
 
-  assign start = req_q && !reg_ack && !host_req && !ack_sync;
+  assign start = req_q && !acknowledge && !host_req && !ack_sync;
   assign finish = host_req && ack_sync;
 
   always_ff @(posedge clk_reg) begin
     if (!reset_n) begin
       host_req <= 1'b0;
-      reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
+      acknowledge <= 1'b0;
+      read_data <= 32'd0;
     end else begin
       if (start) begin
         host_req <= 1'b1;
@@ -73,14 +75,23 @@ module mde_register_host (
       end
 
       if (finish) begin
-        reg_ack <= 1'b1;
-        reg_rdata <= host_write ? 32'd0 : engine_rdata;
-      end else if (reg_ack && !req_q) begin
-        reg_ack <= 1'b0;
-        reg_rdata <= 32'd0;
+        acknowledge <= 1'b1;
+        read_data <= host_write ? 32'd0 : engine_rdata;
+      end else if (acknowledge && !req_q) begin
+        acknowledge <= 1'b0;
+        read_data <= 32'd0;
       end
     end
   end
+
+  // Acknowledge and read data pins
+  // These are gated with the synchronized reset rather than taken straight
+  // from the flops. An access that completes on the edge at which the reset
+  // leaves the synchronizer would otherwise show its acknowledge for one
+  // cycle after a short rst_reg_n pulse, where the requester takes it for
+  // the acknowledge of its next request.
+  assign reg_ack = acknowledge && reset_n;
+  assign reg_rdata = reset_n ? read_data : 32'd0;
 
   // Request hold registers
   // These are left out of the reset on purpose. A write that the engine has

@@ -6,6 +6,7 @@ module mde_register_port (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         register_reset_n,
+  input  logic         handshake_reset_n,
   input  logic         scan_en,
 
   // Crossing from the clk_reg side
@@ -33,14 +34,15 @@ module mde_register_port (
 
   mde_sync u_req_sync (
     .clk     (clk),
-    .reset_n (register_reset_n),
+    .reset_n (handshake_reset_n),
     .d       (host_req),
     .q       (req_sync)
   );
 
   // Access strobe
   // A request waits while the engine is in reset. The handshake itself
-  // belongs to the register port and only rst_reg_n clears it.
+  // belongs to the register port and only rst_reg_n clears it, through the
+  // clk_reg side's view of the pin.
   logic access;
   logic write;
 
@@ -48,7 +50,7 @@ module mde_register_port (
   assign write = access && host_write;
 
   always_ff @(posedge clk) begin
-    if (!register_reset_n) begin
+    if (!handshake_reset_n) begin
       engine_ack <= 1'b0;
     end else if (access) begin
       engine_ack <= 1'b1;

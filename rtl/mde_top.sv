@@ -58,6 +58,8 @@ module mde_top (
   logic register_reset_n;
   logic host_reset_sync_n;
   logic host_reset_n;
+  logic host_port_reset_n;
+  logic handshake_reset_n;
 
   mde_reset_sync u_reset_sync (
     .clk           (clk),
@@ -86,6 +88,21 @@ module mde_top (
     host_reset_n <= host_reset_sync_n;
   end
 
+  // Register handshake reset
+  // Both sides of the handshake follow the clk_reg sample of rst_reg_n, so
+  // a pulse that no clk_reg edge sees leaves the handshake alone, and the clk
+  // side cannot leave reset while a cut request is still up. The host side
+  // is held from the synchronizer output to the end of the register stage
+  // behind it, and the clk side is released from that register, a whole
+  // clk_reg cycle after the host has dropped its request.
+  assign host_port_reset_n = host_reset_sync_n & host_reset_n;
+
+  mde_reset_sync u_handshake_reset_sync (
+    .clk           (clk),
+    .async_reset_n (host_reset_n),
+    .reset_n       (handshake_reset_n)
+  );
+
   // ==========================================================================
   // Register port
   // ==========================================================================
@@ -104,7 +121,7 @@ module mde_top (
 
   mde_register_host u_register_host (
     .clk_reg      (clk_reg),
-    .reset_n      (host_reset_n),
+    .reset_n      (host_port_reset_n),
     .reg_req      (reg_req),
     .reg_ack      (reg_ack),
     .reg_write    (reg_write),
@@ -123,6 +140,7 @@ module mde_top (
     .clk               (clk),
     .reset_n           (reset_n),
     .register_reset_n  (register_reset_n),
+    .handshake_reset_n (handshake_reset_n),
     .scan_en           (scan_en),
     .host_req          (host_req),
     .host_write        (host_write),

@@ -81,8 +81,9 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Scan pins in functional mode: the chip uses them only in shift mode,
-# so they take a nominal outside delay of a tenth of the period
+# Scan pins in functional mode: the chip uses them only in shift mode, and
+# the links to partitions 2 and 3 cross the die, so they take 70 ps outside
+# (Johor-MDE Specification, section 10.3)
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
@@ -126,6 +127,13 @@ from   = ["rst_reg_n"]
 to     = ["u_host_reset_sync.meta_n", "u_register_reset_sync.meta_n"]
 modes  = ["func"]
 reason = "rst_reg_n is synchronized into clk_reg for the host side, and into clk to detect both resets together"
+
+[[crossing]]
+scheme = "reset"
+from   = ["host_reset_n"]
+to     = ["u_handshake_reset_sync.meta_n"]
+modes  = ["func"]
+reason = "the clk_reg side's view of rst_reg_n is synchronized into clk for the engine side of the register handshake, so both sides follow one sample of the pin"
 
 [[crossing]]
 scheme = "synchroniser"
