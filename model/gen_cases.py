@@ -544,6 +544,24 @@ def case_pause():
     return builder
 
 
+def case_sequence_close():
+    """Stream 0 ends CTU 0 by the sequence bit of its first beat of CTU 1.
+
+    The pause run offers the source of CTU 0 alone, so that beat is taken on
+    the conditions of CTU 0 and held, and CTU 0 must be decided before the
+    source of CTU 1 comes. Each CTU has its own tables, and every stream one
+    quadrant candidate in each.
+    """
+    builder = CaseBuilder("sequence_close", 1414)
+    rng = builder.rng
+    for _ in range(2):
+        plan = builder.add_ctu(random_tables(rng))
+        for q in range(4):
+            plan.items[q] = [quad(random_recipe(rng, 1))]
+    builder.ctus[0].last_flag[0] = False
+    return builder
+
+
 def case_ahead():
     builder = CaseBuilder("ahead", 1313)
     rng = builder.rng
@@ -696,7 +714,8 @@ def all_cases():
     reset_a, committed = case_reset_a()
     return [case_workload(), case_backpressure(), case_offsets(), case_early(), case_tables(),
             reset_a, case_reset_b(committed), case_reset_reg(), case_errors(), case_pause(),
-            case_mix("mix_a", 1111), case_mix("mix_b", 1212), case_ahead(), case_queues()]
+            case_mix("mix_a", 1111), case_mix("mix_b", 1212), case_ahead(), case_queues(),
+            case_sequence_close()]
 
 
 def main():

@@ -299,6 +299,21 @@ module mde_tb;
   int rq_threshold [MAX_REQUESTS];
   realtime reg_ack_rise;
 
+  // reg_ack and the request as the last sample saw them, and the request
+  // that reg_ack answered when it last rose (-1 for none)
+  logic reg_ack_before;
+  logic reg_req_before;
+  int   request_before;
+  int   reg_ack_request;
+
+  // The requester lowers reg_req as soon as it sees rst_reg_n, which the
+  // port sees only after its synchronizer. An acknowledge that the cut
+  // request still got may stay high until the port sees reg_req low or its
+  // reset acts, and the next request waits for it to fall.
+  localparam int STALE_ACK_SAMPLES = 4;
+  int stale_ack_samples;
+  int stale_acks;
+
   // A slow requester keeps reg_req high for up to reg_release_max - 1
   // clk_reg cycles after it sees reg_ack (none at 0)
   int reg_release_max;
@@ -1244,7 +1259,7 @@ module mde_tb;
       reg_enqueue(1'b1, REG_STATUS, clear_mask, CHECK_NONE, '0, '0);
     end
     case (reg_state)
-      0: if (rq_head < rq_tail) begin
+      0: if (rq_head < rq_tail && reg_ack !== 1'b1) begin
         slot = rq_head % MAX_REQUESTS;
         reg_write = rq_write[slot];
         reg_addr = rq_addr[slot];
@@ -1310,7 +1325,25 @@ module mde_tb;
     end
   endfunction
 
+  // reg_ack rises only on a clk_reg edge that saw reg_req high. The
+  // requester drives 2 ns after an edge, so the edge saw the reg_req of the
+  // sample before.
+  function automatic void check_ack_rise();
+    if (reg_ack === 1'b1 && reg_ack_before !== 1'b1) begin
+      reg_ack_request = -1;
+      if (reg_req_before === 1'b1) begin
+        reg_ack_request = request_before;
+      end else if (judging) begin
+        fail($sformatf("reg_ack rose on a clk_reg edge that saw reg_req low (%0d of %0d requests done)", rq_done, rq_tail));
+      end
+    end
+    reg_ack_before = reg_ack;
+    reg_req_before = reg_req;
+    request_before = reg_state == 1 ? rq_head : -1;
+  endfunction
+
   function automatic void sample_reg();
+    check_ack_rise();
     if (!rst_reg_n) begin
       reg_low_samples++;
       if (reg_low_samples >= 4 && judging && reg_ack !== 1'b0) fail("reg_ack not low during rst_reg_n");
@@ -1324,7 +1357,19 @@ module mde_tb;
     if ($isunknown({reg_ack, reg_rdata})) fail("unknown value on reg_ack or reg_rdata");
     if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
     case (reg_state)
-      0: if (reg_ack === 1'b1) fail("reg_ack high without a request");
+      0: if (reg_ack !== 1'b1) begin
+        stale_ack_samples = 0;
+      end else if (reg_ack_request < 0 || reg_ack_request >= rq_head) begin
+        fail("reg_ack high without a request");
+      end else begin
+        stale_ack_samples++;
+        if (stale_ack_samples == 1) stale_acks++;
+        if (stale_ack_samples > STALE_ACK_SAMPLES) begin
+          fail($sformatf("reg_ack of a request cut by rst_reg_n still high %0d clk_reg cycles after reg_req fell",
+                         stale_ack_samples));
+          stale_ack_samples = 0;
+        end
+      end
       1: begin
         if (reg_ack === 1'b1) begin
           if (!reg_ack_seen) finish_request(rq_head % MAX_REQUESTS, reg_rdata);
@@ -2401,6 +2446,140 @@ module mde_tb;
     $display("note: record %h held to the read of ETHRESH", updates_mem[target]);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Accesses cut by short rst_reg_n pulses
+  // --------------------------------------------------------------------------
+
+  int cut_writes_kept;
+  int cut_writes_dropped;
+  int cuts_acknowledged;
+  int next_delayed;
+
+  // clk_reg edges from the one after which a read of ID is raised to the one
+  // after which the requester is idle again
+  task automatic measure_access(output int edges);
+    int index;
+    reg_wait_idle();
+    @(posedge clk_reg);
+    index = rq_tail;
+    reg_enqueue(1'b0, REG_ID, '0, CHECK_EQUAL, ID_VALUE, '0);
+    edges = 0;
+    while (rq_done <= index) begin
+      @(posedge clk_reg);
+      edges++;
+    end
+  endtask
+
+  // An access raised 2 ns after clk_reg edge 0 is cut by an rst_reg_n pulse
+  // that exactly the edges phase to phase + width - 1 see low. The pulse
+  // falls and rises 3 ns after an edge, once the requester has driven, so
+  // the requester lowers reg_req on the first edge in the pulse and raises
+  // the next request on the first edge behind it that leaves reg_ack low.
+  // That next access is a write of LAMBDA or a read of ID, followed by reads
+  // of LAMBDA and of the weight register that a cut write aimed at.
+  task automatic cut_access(bit cut_write, int width, int phase, bit next_write);
+    int index;
+    int next;
+    int weight;
+    int weight_read;
+    int errors;
+    int waited;
+    logic [31:0] data;
+    logic [7:0] previous;
+    logic [15:0] lambda;
+    errors = error_count;
+    weight = (cut_writes_kept + cut_writes_dropped) % 16;
+    previous = weight_of(shadow_tables, weight);
+    data = next_random(CH_REGISTER);
+    data[7:0] = ~previous;
+
+    @(posedge clk_reg);
+    index = rq_tail;
+    if (cut_write) reg_enqueue(1'b1, REG_WEIGHT + 12'(weight), data, CHECK_NONE, '0, '0);
+    else reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, shadow_tables[15:0]}, '0);
+    #3ns;
+    if (!(reg_req === 1'b1 && rq_head == index)) fail("cut access not raised after its clk_reg edge");
+    repeat (phase - 1) @(posedge clk_reg);
+    if (phase > 1) #3ns;
+    rst_reg_n = 1'b0;
+
+    next = rq_tail;
+    lambda = shadow_tables[15:0];
+    if (next_write) begin
+      lambda = 16'(next_random(CH_REGISTER));
+      if (lambda == shadow_tables[15:0]) lambda = ~lambda;
+      reg_enqueue(1'b1, REG_LAMBDA, {16'hFFFF, lambda}, CHECK_NONE, '0, '0);
+    end else begin
+      reg_enqueue(1'b0, REG_ID, '0, CHECK_EQUAL, ID_VALUE, '0);
+    end
+    repeat (width) @(posedge clk_reg);
+    #3ns;
+    rst_reg_n = 1'b1;
+
+    // next request
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      #3ns;
+      if (reg_req === 1'b1 && rq_head == next) break;
+      if (reg_ack !== 1'b1 || waited == STALE_ACK_SAMPLES) begin
+        fail("access after the rst_reg_n pulse not raised once reg_ack is low");
+        break;
+      end
+      waited++;
+    end
+    if (waited > 0) next_delayed++;
+
+    // A cut write whose reg_ack rose is in the table registers
+    reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, lambda}, '0);
+    weight_read = rq_tail;
+    if (!cut_write) reg_enqueue(1'b0, REG_WEIGHT + 12'(weight), '0, CHECK_EQUAL, {24'h0, previous}, '0);
+    else if (reg_ack_request == index) reg_enqueue(1'b0, REG_WEIGHT + 12'(weight), '0, CHECK_EQUAL, {24'h0, data[7:0]}, '0);
+    else reg_enqueue(1'b0, REG_WEIGHT + 12'(weight), '0, CHECK_EITHER, {24'h0, previous}, {24'h0, data[7:0]});
+    if (reg_ack_request == index) cuts_acknowledged++;
+    reg_wait_idle();
+    if (reg_ack !== 1'b0 || rq_head != rq_tail) fail("register handshake not at rest after the accesses behind a cut");
+
+    shadow_tables[15:0] = lambda;
+    data = rq_result[weight_read % MAX_REQUESTS];
+    shadow_tables[16 + 8 * weight +: 8] = data[7:0];
+    if (cut_write && data[7:0] == previous) cut_writes_dropped++;
+    else if (cut_write) cut_writes_kept++;
+    if (error_count > errors) begin
+      $display("  in the %0s cut at edge %0d by a pulse over %0d edges, with a %0s behind it",
+               cut_write ? "write" : "read", phase, width, next_write ? "write" : "read");
+    end
+  endtask
+
+  // Every phase of a write and of a read, from the edge that first samples
+  // the request to two edges after the requester is idle again, with pulses
+  // over one and over two clk_reg edges. Nothing moves on the clk ports, so
+  // the stall watchdog waits.
+  task automatic cut_every_phase();
+    int span;
+    sweeping = 1'b1;
+    cut_writes_kept = 0;
+    cut_writes_dropped = 0;
+    cuts_acknowledged = 0;
+    next_delayed = 0;
+    measure_access(span);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int width = 1; width <= 2; width++) begin
+        for (int phase = 1; phase <= span + 2; phase++) begin
+          for (int next_write = 0; next_write < 2; next_write++) begin
+            cut_access(kind == 0, width, phase, next_write == 1);
+          end
+        end
+      end
+    end
+    last_transfer_cycle = cycle;
+    sweeping = 1'b0;
+    $display("note: %0d accesses cut at edges 1 to %0d of a %0d-edge access, by pulses over 1 and 2 clk_reg edges; cut writes took effect %0d times, dropped %0d",
+             2 * 2 * (span + 2) * 2, span + 2, span, cut_writes_kept, cut_writes_dropped);
+    $display("note: %0d cut accesses acknowledged, %0d with reg_ack still high after the pulse, %0d of them into its first cycle",
+             cuts_acknowledged, stale_acks, next_delayed);
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] junk;
     logic [31:0] value;
@@ -2408,13 +2587,13 @@ module mde_tb;
     logic [15:0] lambda_before;
     int transfers;
     int weight;
+    cycle_limit = LONG_CYCLES;
     table_hold_from = 2;
     start_case("reset_reg");
     aim_now(AIM_QUAD_EQUAL);
     expected_groups[AIM_QUAD_EQUAL] = 1'b1;
     expected_groups[GROUP_WINDOW] = 1'b1;
     expected_groups[GROUP_DECIDED] = 1'b1;
-    expected_groups[GROUP_DROPPED] = 1'b1;
     set_rst_n(1'b1);
     while (summary_ctu < 1) @(posedge clk);
 
@@ -2503,6 +2682,7 @@ module mde_tb;
     wait_case_done(30000);
     check_counters();
     reg_expect(REG_ETHRESH, threshold_now);
+    cut_every_phase();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2785,6 +2965,82 @@ module mde_tb;
     end
   endtask
 
+  // The sequence_close case follows rst_n alone, with the source of CTU 0
+  // alone on offer. Stream 0 ends CTU 0 by the sequence bit of its first
+  // beat of CTU 1, which is taken on the conditions of CTU 0 and held
+  // (Johor-MDE Interface, section 4.4). The close needs no source of CTU 1,
+  // so CTU 0 must be decided and read out while that source waits. Its
+  // summary is due within SUMMARY_WAIT cycles of the last close, the bound
+  // at which the testbench takes any summary as waiting, and its last
+  // reconstruction beat READOUT_LIMIT cycles later.
+  localparam longint SUMMARY_DUE = longint'(SUMMARY_WAIT);
+  localparam longint READOUT_DUE = longint'(SUMMARY_WAIT) + longint'(READOUT_LIMIT);
+
+  task automatic close_without_next_source();
+    longint start;
+    longint closed;
+    longint readout_done;
+    bit late;
+    set_rst_n(1'b0);
+    repeat (8) @(posedge clk);
+    drivers_on = 1'b0;
+    src_pending = 1'b0;
+    st_pending = '{default: 1'b0};
+    repeat (40) @(posedge clk);
+    start_case("sequence_close");
+    if (!closed_by_parity[0][0] || !summary_mem[0][32]) fail("case sequence_close: stream 0 must close CTU 0 by its sequence bit");
+    src_ctu_limit = 0;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = q == 0 ? 1 : 0;
+    set_rst_n(1'b1);
+
+    start = cycle;
+    while (!(closed_cycle[0][0] >= 0 && closed_cycle[1][0] >= 0 && closed_cycle[2][0] >= 0
+             && closed_cycle[3][0] >= 0)) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail("CTU 0 of case sequence_close not closed on every stream, or stream 0's first beat of CTU 1 not taken");
+        dump_state();
+        break;
+      end
+    end
+    closed = closed_cycle[0][0];
+    for (int q = 1; q < 4; q++) if (closed_cycle[q][0] > closed) closed = closed_cycle[q][0];
+
+    readout_done = -1;
+    while (summary_ctu < 1 || readout_done < 0) begin
+      @(posedge clk);
+      if (recon_count >= 384 && readout_done < 0) readout_done = cycle;
+      if (cycle - closed > READOUT_DUE) break;
+    end
+    late = 1'b0;
+    if (summary_a_cycle[0] < 0 || summary_a_cycle[0] - closed > SUMMARY_DUE) begin
+      fail($sformatf("summary of CTU 0 not sent within %0d cycles of its close by the sequence bit of stream 0 at cycle %0d, with the source of CTU 1 held back",
+                     SUMMARY_WAIT, closed));
+      late = 1'b1;
+    end
+    if (readout_done < 0 || readout_done - closed > READOUT_DUE) begin
+      fail($sformatf("%0d of 384 reconstruction beats of CTU 0 sent within %0d cycles of its close by the sequence bit of stream 0",
+                     recon_count, READOUT_DUE));
+      late = 1'b1;
+    end
+    if (!late) begin
+      $display("note: CTU 0 closed by stream 0's sequence bit at cycle %0d, summary %0d and last reconstruction beat %0d cycles later",
+               closed, summary_a_cycle[0] - closed, readout_done - closed);
+    end
+
+    // the source of CTU 1 only now
+    start = cycle;
+    src_ctu_limit = MAX_CTUS;
+    for (int q = 0; q < 4; q++) st_ctu_limit[q] = MAX_CTUS;
+    if (late) begin
+      while (summary_a_cycle[0] < 0 && cycle - start < 5000) @(posedge clk);
+      $display("note: summary of CTU 0 sent %0d cycles after the source of CTU 1 was offered and %0d after its last beat was taken",
+               summary_a_cycle[0] - start, summary_a_cycle[0] - quad_done_cycle[1][3]);
+    end
+    wait_case_done(30000);
+    check_counters();
+  endtask
+
   task automatic run_pause();
     longint start;
     tags_set = 1'b1;
@@ -2847,6 +3103,7 @@ module mde_tb;
     $display("note: stream 1 offers CTU 5 from cycle %0d", cycle);
     wait_case_done(30000);
     check_counters();
+    close_without_next_source();
   endtask
 
   // The tables change at every CTU while the source and the streams run at
@@ -3047,6 +3304,12 @@ module mde_tb;
     reg_ack_seen = 1'b0;
     reg_wait = 0;
     reg_ack_rise = 0;
+    reg_ack_before = 1'b0;
+    reg_req_before = 1'b0;
+    request_before = -1;
+    reg_ack_request = -1;
+    stale_ack_samples = 0;
+    stale_acks = 0;
     reg_release_max = 0;
     reg_release_wait = 0;
     edge_time = 0;
