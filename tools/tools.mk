@@ -50,7 +50,12 @@ EQUIV_RUN = CPUS=$(CPUS) EQUIV_SOURCE=$(1) EQUIV_CLOCKS='$(EQUIV_CLOCKS_$(LEVEL)
             EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_REGISTERS='$(EQUIV_REGISTERS)' \
             EQUIV_WALL=$(EQUIV_WALL) bash tools/equiv.sh
 
-# Layout tool commands of the functional ECO
+# Layout tool settings that the stage scripts call by name
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
+# Layout tool commands of the functional ECO of release 1.1, run at commit
+# 23b8ee8
 ECO_HOOKS := tools/eco_hooks.tcl
 
 # Proof attempts of the mutant survivors: the simulator of the probes, one
