@@ -48,7 +48,13 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 DONT_USE_COMMON := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* FAx1_* \
                    *x1p*_ASAP7* *xp*_ASAP7*
 DONT_USE        := $(DONT_USE_COMMON) SDF*
-LAYOUT_DONT_USE := $(DONT_USE_COMMON) DFFHQN*
+
+# The top bars the duty-cycle clock gates. Their enable setup is about
+# 86 ps at SS against 46 ps for the plain ones, and repair chose them for
+# the combiner's queue gates, whose enables come from partition 1 late in
+# the cycle (run r063).
+LAYOUT_DONT_USE_mde_top := ICGx*DC_*
+LAYOUT_DONT_USE := $(DONT_USE_COMMON) DFFHQN* $(LAYOUT_DONT_USE_$(LEVEL))
 
 KIT_VIEWS := $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -150,7 +156,7 @@ FORCE:
 # stage_inputs STAGE: scripts, settings, constraints and kit views of a
 # layout stage
 stage_inputs = flow/common.tcl flow/$(1).tcl $(wildcard flow/$(LEVEL)/$(1).tcl) $(SDC_FILE) $(KIT_VIEWS) \
-               $(LEVEL_INPUTS)
+               $(LEVEL_INPUTS) $(LAYOUT_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -196,9 +202,10 @@ place: $(B)/place.odb
 # Clock tree, routing and final database
 # ----------------------------------------------------------------------------
 
-# The top repairs its last misses on the routed database, with extracted
-# parasitics, and its final stage starts from that repair (run r040).
-FINAL_SOURCE_mde_partition := route
+# Both levels repair their last misses on the routed database, with
+# extracted parasitics, and their final stage starts from that repair
+# (runs r040 and r063).
+FINAL_SOURCE_mde_partition := eco
 FINAL_SOURCE_mde_top       := eco
 FINAL_SOURCE := $(FINAL_SOURCE_$(LEVEL))
 export FINAL_SOURCE EXTRACT_CMD
@@ -652,12 +659,49 @@ flat:
 	fi
 
 # ----------------------------------------------------------------------------
+# Scan enable settling time
+# ----------------------------------------------------------------------------
+
+# Every path from scan_en of the routed level, with its case analysis
+# lifted, is held to the settling time SCAN_ENABLE_BOUND at SS and timed
+# for hold at FF. The partition is timed alone, with the chip's budget and
+# the top's tree in front of its pin (SCAN_ENABLE_OUTSIDE), and the top
+# flat with the partition's netlist and parasitics. Nothing is built first.
+SCAN_ENABLE_DIR     ?= $(B)/scan_enable
+SCAN_ENABLE_BOUND   ?= 5000
+SCAN_ENABLE_OUTSIDE_mde_partition := 4000
+SCAN_ENABLE_OUTSIDE_mde_top       :=
+SCAN_ENABLE_OUTSIDE ?= $(SCAN_ENABLE_OUTSIDE_$(LEVEL))
+SCAN_ENABLE_CORNERS := SS FF
+SCAN_ENABLE_LIBS_SS  = $(SLOW_LIBS) $(MACRO_LIBS)
+SCAN_ENABLE_LIBS_FF  = $(FAST_LIBS) $(MACRO_LIBS)
+
+# scan_enable_run CORNER: one session, its report, worst paths and exit code
+scan_enable_run = SCAN_ENABLE_LEVEL=$(LEVEL) SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_BOUND=$(SCAN_ENABLE_BOUND) \
+                  SCAN_ENABLE_OUTSIDE=$(SCAN_ENABLE_OUTSIDE) SCAN_ENABLE_SDC=$(SDC_FILE) \
+                  SCAN_ENABLE_NETLIST=$(B)/final.v SCAN_ENABLE_SPEF=$(B)/final.spef \
+                  SCAN_ENABLE_PARTITION_NETLIST=$(BUILD)/mde_partition/final.v \
+                  SCAN_ENABLE_PARTITION_SPEF=$(BUILD)/mde_partition/final.spef \
+                  SCAN_ENABLE_LIBS="$(SCAN_ENABLE_LIBS_$(1))" \
+                  SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).rpt SCAN_ENABLE_PATHS=$(SCAN_ENABLE_DIR)/$(1)_paths.rpt \
+                  $(call FLAT_CMD,flow/scan_enable_timing.tcl,$(SCAN_ENABLE_DIR)/$(1).log); \
+                  echo $$? > $(SCAN_ENABLE_DIR)/$(1).exit
+
+.PHONY: scan-enable
+scan-enable:
+	@rm -rf $(SCAN_ENABLE_DIR) && mkdir -p $(SCAN_ENABLE_DIR)
+	@$(foreach corner,$(SCAN_ENABLE_CORNERS),$(call scan_enable_run,$(corner));)
+	@python3 scripts/scan_enable_verdict.py --level $(LEVEL) \
+	    $(foreach corner,$(SCAN_ENABLE_CORNERS),--session $(SCAN_ENABLE_DIR)/$(corner).rpt \
+	    $(SCAN_ENABLE_DIR)/$(corner)_paths.rpt $$(cat $(SCAN_ENABLE_DIR)/$(corner).exit))
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The partition takes its groups on its routed database, the top on its
-# routed repair, both before fill, since the final stage does nothing but
-# fill, extraction and views. Each builds into build/spares. The spare top
+# Each level takes its groups on its routed repair, before fill, since the
+# final stage does nothing but fill, extraction and views. Each builds
+# into build/spares. The spare top
 # is placed, timed and merged with the spare partition's views and GDS.
 # The synthesized netlists, their stamps and stages are those of the
 # levels without spares, linked in, since synthesis is not run again. The
@@ -665,7 +709,7 @@ flat:
 # through a symbolic link. They are copied once the levels are built, so
 # that a build from empty finds them.
 SPARE_BUILD := $(BUILD)/spares
-SPARE_START_mde_partition := $(BUILD)/mde_partition/route.odb
+SPARE_START_mde_partition := $(BUILD)/mde_partition/eco.odb
 SPARE_START_mde_top       := $(BUILD)/mde_top/eco.odb
 SPARE_TARGETS ?= final views
 
@@ -707,7 +751,7 @@ SPARE_PICTURE_LEFS = $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(SPARE_BUILD)/mde
 SPARE_PICTURES := doc/images/mde_partition_spares.png doc/images/mde_top_spares.png
 
 doc/images/mde_partition_spares.png: scripts/eco_picture.py $(SPARE_BUILD)/mde_partition/final.def
-	python3 scripts/eco_picture.py --start $(BUILD)/mde_partition/route.def --eco $(SPARE_BUILD)/mde_partition/final.def \
+	python3 scripts/eco_picture.py --start $(BUILD)/mde_partition/eco.def --eco $(SPARE_BUILD)/mde_partition/final.def \
 	    $(SPARE_PICTURE_LEFS) --scale 5 --new-name spare --out $(SPARE_BUILD)/mde_partition_spares.svg
 	convert $(SPARE_BUILD)/mde_partition_spares.svg -colors 16 -strip $@
 
@@ -730,7 +774,7 @@ PARTITION_FLOORPLAN_SETTINGS := $(foreach stage,floorplan grid place,--settings 
 
 .PHONY: spare-checks
 spare-checks:
-	python3 scripts/start_check.py --start $(BUILD)/mde_partition/route.def --released $(BUILD)/mde_partition/final.def
+	python3 scripts/start_check.py --start $(BUILD)/mde_partition/eco.def --released $(BUILD)/mde_partition/final.def
 	python3 scripts/start_check.py --start $(BUILD)/mde_top/eco.def --released $(BUILD)/mde_top/final.def
 	python3 scripts/check_floorplan.py --level partition --def $(SPARE_PARTITION)/final.def \
 	    --floorplan-def $(BUILD)/mde_partition/floorplan.def $(PARTITION_FLOORPLAN_SETTINGS) \
@@ -886,6 +930,8 @@ signoff:
 	$(MAKE) xcheck XCHECK_VIEW=netlist
 	$(MAKE) gatecheck
 	$(MAKE) flat
+	$(MAKE) LEVEL=mde_partition scan-enable
+	$(MAKE) LEVEL=mde_top scan-enable
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition/report.json $(BUILD)/signoff/mde_top/report.json
 	$(MAKE) spare-top
 	signoff run signoff/mde_partition_spares.toml $(SIGNOFF_FLAGS)
@@ -895,6 +941,8 @@ signoff:
 	$(MAKE) spare-top SPARE_TARGETS="scanshift SCANSHIFT_STAGE=final"
 	$(MAKE) spare-top SPARE_TARGETS="xcheck XCHECK_VIEW=netlist XCHECK_STAGE=final"
 	$(MAKE) spare-top SPARE_TARGETS="flat"
+	$(MAKE) spare-partition SPARE_TARGETS=scan-enable
+	$(MAKE) spare-top SPARE_TARGETS=scan-enable
 	$(MAKE) spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
 	$(MAKE) spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
 	python3 scripts/ir_total.py $(BUILD)/signoff/mde_partition_spares/report.json \

@@ -8,6 +8,9 @@ set stage_dir $::env(STAGE_DIR)
 set reports   $::env(REPORT_DIR)
 set platform  $::env(PLATFORM_DIR)
 
+# Settings of the layout tool's own that no OpenROAD command takes
+source $::env(LAYOUT_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Technology, cells and macros
 # ----------------------------------------------------------------------------

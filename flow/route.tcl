@@ -65,6 +65,11 @@ report_stage_timing global_route
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# Long nets that miss get wider spacing on the upper layers, where a level
+# asks for it (wide_late_nets)
+if {[info exists wide_late_nets] && $wide_late_nets} {
+    give_late_nets_room
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -109,6 +109,8 @@ step hold_top gate routed_hold_top -- python3 scripts/report_value.py \
 step drc_top gate router_drc_top -- python3 scripts/report_value.py \
     "$T/reports/route_checks.rpt" router_markers --max 0
 step flat_timing gate flat_timing -- make flat
+step scan_enable_partition make LEVEL=mde_partition scan-enable
+step scan_enable_top make LEVEL=mde_top scan-enable
 step equivalence_top make LEVEL=mde_top equiv EQUIV_STAGE=final
 
 # ----------------------------------------------------------------------------
@@ -125,7 +127,7 @@ step early_spare_partition signoff run signoff/mde_partition_spares.toml --early
     --out "$OUT/early_spare_partition" -j "$CORES"
 step early_spare_top signoff run signoff/mde_top_spares.toml --early "$ST/spares.def" \
     --out "$OUT/early_spare_top" -j "$CORES"
-step start_spare_partition python3 scripts/start_check.py --start "$P/route.def" --released "$P/final.def"
+step start_spare_partition python3 scripts/start_check.py --start "$P/eco.def" --released "$P/final.def"
 step start_spare_top python3 scripts/start_check.py --start "$T/eco.def" --released "$T/final.def"
 step floorplan_spare_partition python3 scripts/check_floorplan.py --level partition \
     --def "$SP/final.def" --floorplan-def "$P/floorplan.def" \
@@ -158,6 +160,8 @@ for level in partition top; do
     step drc_spare_$level python3 scripts/report_value.py "$folder/reports/route_checks.rpt" router_markers --max 0
 done
 step flat_timing_spares make spare-top SPARE_TARGETS=flat
+step scan_enable_spare_partition make spare-partition SPARE_TARGETS=scan-enable
+step scan_enable_spare_top make spare-top SPARE_TARGETS=scan-enable
 step equivalence_spare_partition make spare-partition SPARE_TARGETS="equiv EQUIV_STAGE=final"
 step equivalence_spare_top make spare-top SPARE_TARGETS="equiv EQUIV_STAGE=final"
 

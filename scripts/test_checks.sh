@@ -276,7 +276,7 @@ done
 
 # Start of the spare partition against its level without spares, and a copy of
 # the start with one cell shifted by a site
-start_def=$build/mde_partition/route.def
+start_def=$build/mde_partition/eco.def
 released_def=$build/mde_partition/final.def
 if [ -f "$start_def" ] && [ -f "$released_def" ]; then
     expect "start check good" 0 "" -- \

@@ -117,6 +117,8 @@ input_ns  = [0.0, 0.300]
 name      = "scan_en"
 input_ns  = [0.0, 0.300]
 
+# Scan links in functional mode take the hop budget, since the top's
+# wire from its own scan pins stands in front of them
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -148,12 +150,12 @@ reason = "a forwarded message always leaves with hop 0, since the outer partitio
 # Frozen start
 # ------------------------------------------------------------------------------
 
-# The routed partition before fill, since its final stage
+# The partition's routed repair before fill, since its final stage
 # adds nothing but fill. Sign-off counts every cell with a clock pin as a
 # sink, so the spare flops stand as added sinks although their clocks are
 # tied low and no cell of the tree changes.
 [frozen]
-start  = "build/mde_partition/route.def"
+start  = "build/mde_partition/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
 reason = "spare groups (Johor-MDE Specification, section 13): new cells in free sites, flops with clocks tied low and off the chains"

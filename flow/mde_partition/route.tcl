@@ -32,6 +32,14 @@ set stray_rule_width       {M2:M3 0.09 M4 0.12}
 # Repair
 # ----------------------------------------------------------------------------
 
+# The candidate valid paths into the sequencer read 39 ps short on global
+# routes and 21 ps after routing, and the routed repair that follows takes
+# them (run r063). The gate stands at 45 ps.
 set setup_margin           5.0
 set hold_margin            10.0
-set route_setup_limit      20.0
+set route_setup_limit      45.0
+
+# The spine lanes cross the partition from edge to edge, and their last
+# wires to the output pins missed by up to 35 ps on global routes. Long
+# late nets get spacing on the upper layers (run r063).
+set wide_late_nets         1

@@ -49,6 +49,11 @@ set setup_margin           5.0
 set hold_margin            10.0
 set route_setup_limit      50.0
 
+# The scan links from the west edge to partitions 2 and 3 run 720 um along
+# the corridor. With plain wires they took 578 ps a millimetre against the
+# 336 ps of the best M6 wire, and missed by 54 ps after routing (run r063).
+set wide_late_nets         1
+
 # Setup repair runs once more after hold repair. Hold buffers on the
 # short input paths into the top's logic (recon_ready, src_valid) took up
 # to 48 ps of setup slack, which the first pass never saw.
