@@ -36,7 +36,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ----------------------------------------------------------------------------
 
 # Functional mode holds the scan multiplexers and clock gate test pins at 0,
-# shift mode at 1.
+# shift mode at 1. scan_en is quasi-static: a change must settle for one
+# shift period before the next clock edge (Johor-MDE Specification,
+# section 10.3). The scan enable check times that bound on the routed
+# level with this case analysis lifted.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -102,12 +105,16 @@ set_output_delay {*}$reference -max $cand_max [get_ports cand_ready]
 set_output_delay {*}$reference -min 0         [get_ports cand_ready]
 
 # Reset and scan enable, north edge
+# The budget on scan_en is timed only in layout, where the case analysis
+# is lifted. The scan enable check puts the chip's budget and the top's
+# tree in front of the pin instead.
 set_input_delay  {*}$reference -max 300 [get_ports {reset_n scan_en}]
 set_input_delay  {*}$reference -min 0   [get_ports {reset_n scan_en}]
 
 # Scan chains
 # Shift mode takes the top's 2 ns scan budget. In functional mode the scan
-# links are timed as neighbour hops.
+# links are timed as neighbour hops, since the top's wire from its own
+# scan pins, which have 70 ps outside, stands in front of them.
 set scan_max [dict get [list func $hop_max shift 2000] $mode]
 set_input_delay  {*}$reference -max $scan_max [get_ports scan_in*]
 set_input_delay  {*}$reference -min 0         [get_ports scan_in*]

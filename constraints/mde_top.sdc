@@ -60,7 +60,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ----------------------------------------------------------------------------
 
 # Functional mode holds the scan multiplexers and clock gate test pins at 0,
-# shift mode at 1.
+# shift mode at 1. scan_en is quasi-static: a change must settle for one
+# shift period before the next clock edge (Johor-MDE Specification,
+# section 10.3). The scan enable check times that bound on the routed
+# level with this case analysis lifted.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -105,14 +108,17 @@ set_output_delay {*}$register -max $register_budget [get_ports {reg_ack reg_rdat
 set_output_delay {*}$register -min 0                [get_ports {reg_ack reg_rdata*}]
 
 # Scan enable
+# Timed only where the case analysis is lifted, in layout and in the scan
+# enable check, both of which bound its paths by the shift period.
 set_input_delay  {*}$main -max 280 [get_ports scan_en]
 set_input_delay  {*}$main -min 0   [get_ports scan_en]
 
 # Scan chains
 # Chains 0 to 18 run on clk and chain 19 on clk_reg. The chip reads and
-# drives the chain pins only in shift mode. In functional mode they take a
-# nominal outside delay of a tenth of the period, so that the wire across
-# the die from the west edge to partitions 2 and 3 is still bounded.
+# drives the chain pins only in shift mode. In functional mode they take an
+# outside delay of 70 ps, a tenth of the period, because the links from the
+# west edge to partitions 2 and 3 run 720 um along the corridor and their
+# wire alone takes most of the cycle (Johor-MDE Specification, section 10.3).
 set scan_budget [dict get {func 70 shift 2000} $mode]
 set main_scan_in  {}
 set main_scan_out {}

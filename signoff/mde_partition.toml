@@ -116,6 +116,8 @@ input_ns  = [0.0, 0.300]
 name      = "scan_en"
 input_ns  = [0.0, 0.300]
 
+# Scan links in functional mode take the hop budget, since the top's
+# wire from its own scan pins stands in front of them
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
