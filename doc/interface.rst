@@ -11,23 +11,15 @@ candidate, and returns the winning reconstruction and a decision record
 for each CTU. All streams are valid/ready on ``clk``. A transfer happens
 on a rising edge of ``clk`` at which both valid and ready are high.
 Valid must not depend on ready, and data must be held while valid is high
-and ready is low.
+and ready is low. The engine keeps each valid output high until its
+transfer, unless ``rst_n`` clears it first (section 8).
 
 Pixels are 10-bit unsigned. A beat carries 16 pixels, pixel ``i`` in bits
 ``[10i+9:10i]``, pixel 0 leftmost. Arithmetic is defined in the
 specification, section 3.
 
-This document describes release 1.3. Release 1.3 keeps error bit 9 of
-summary beat A, the saturated winning cost, as a sticky flag in bit 9 of
-STATUS (7.2, 7.5), and its ID register reads 0x4D44_4502. Releases 1.2,
-1.1 and 1.0 hold bits 0 to 8 of STATUS only. They never set bit 9, ignore
-a write to it and read it as 0, and their ID register reads 0x4D44_4501.
-Release 1.2 has the function of release 1.1 and adds spare cells only.
-Release 1.1 adds the early termination threshold ETHRESH (7.2, 7.4) and
-the flag ``below`` in best-update records (6.2). Release 1.0 has neither:
-it ignores writes to address 0x005, reads it as 0, and sends bit [44] of
-every best-update record as 0. Everything else is the same in the four
-releases.
+This document describes release 1.4 of the engine, whose ID register
+reads 0x4D44_4502 (7.2).
 
 2. Ports
 ========
@@ -107,15 +99,20 @@ two beats (left beat first), then 16 Cb rows of one beat, then 16 Cr rows
 of one beat. The candidate stream q and the reconstruction output use the
 same order.
 
-The engine holds two CTUs of source. ``src_ready`` is low while both are
-full, and during reset.
+The engine holds up to four CTUs of source, two in the top and two in the
+partitions. ``src_ready`` is low while the top's two are full, and during
+reset.
 
 Full rate needs the source ahead of the candidates. The last source beat
 of CTU n must be accepted at least 256 cycles before the first candidate
-beat of CTU n is offered on any stream, or that stream waits for it.
-Candidates offered before their CTU's source has reached the partition are
-held by ``candq_ready`` low. They are never scored against another CTU's
-source.
+beat of CTU n is offered on any stream, or that stream waits for it. This
+lead gives full rate while every CTU lasts at least 384 cycles on every
+stream, from its first beat to its close. After a shorter CTU the first
+beat of the next one can wait for its source, because a partition takes a
+CTU's source only once its stream has closed the CTU before the previous
+one. Candidates offered before their CTU's source has reached the
+partition are held by ``candq_ready`` low. They are never scored against
+another CTU's source.
 
 4. Candidate streams
 ====================
@@ -193,11 +190,15 @@ all of these hold:
   or for their reconstruction to be read out,
 * the engine is not in reset.
 
+A close token offered while a first beat would wait only for a slot is
+taken in the next cycle.
+
 The ready of a first beat is decided before the beat's own tag can be
-seen. A first beat whose sequence bit closes the open CTU (a missing
-``last`` flag) can therefore be accepted before these conditions hold. It
-is then held in the partition and scored only once they hold, never
-against another CTU's source.
+seen. The first beat of a candidate whose seq bit closes the open CTU (a
+missing ``last`` flag) closes it, with the sequence error flag, once a
+close token would be taken. The beat is then held in the partition until
+the conditions of its own CTU hold, and is never scored against another
+CTU's source.
 
 A stream whose unsplit shares run more than about 75 cycles ahead of
 another stream's can be slowed by these rules. It is never stopped for
@@ -319,7 +320,8 @@ The error and status flags of summary beat A are listed below. Bit e is
 +-------+----------------------------------------------------------------+
 | 8     | no winner, the reconstruction beats are zero                   |
 +-------+----------------------------------------------------------------+
-| 9     | the winning cost was saturated in field cost                   |
+| 9     | the winning J exceeded 2^32-1, so field cost holds 2^32-1. It  |
+|       | is 0 when the CTU has no winner.                               |
 +-------+----------------------------------------------------------------+
 
 6.3 Order of decision beats
@@ -330,11 +332,14 @@ made when a quadrant candidate becomes the best of its stream, or an
 unsplit candidate becomes the best unsplit one, in the open CTU. The
 engine keeps one waiting record for each of the four streams and one for
 unsplit. A newer best replaces a record of the same kind that has not
-left yet. A waiting summary leaves before waiting best-update records, and
-a best-update record whose CTU's summary has left is discarded. Waiting
-best-update records leave in the order stream 0, 1, 2, 3, unsplit. With
-``dec_ready`` held high, every best-update record leaves before its CTU's
-summary.
+left yet. A summary first waits up to 16 cycles, counted from when it is
+made or from when beat A of the summary before it has left, for the
+waiting records of its own CTU to leave. It then leaves before any waiting
+best-update record, and a best-update record whose CTU's summary has left
+is discarded. Waiting best-update records leave in the order stream 0, 1,
+2, 3, unsplit. With ``dec_ready`` held high, every best-update record
+leaves before its CTU's summary, and at most 25 cycles after the last beat
+of its candidate, or of the latest share of an unsplit one, is accepted.
 
 Summaries and reconstruction beats are independent: either port may run
 ahead of the other.
@@ -355,7 +360,7 @@ after a read, and 0 otherwise.
 
 A write is acknowledged only once it is in the table registers. While
 ``rst_n`` is active a request waits, and it is carried out after
-``rst_n`` ends.
+``rst_n`` ends. ``clk_reg`` may stop while no access is in flight.
 
 7.2 Register map
 ----------------
@@ -374,10 +379,10 @@ reads return 0.
 | 0x002       | STATUS         | RW1C | [9:0] sticky flags, bits as error bits 0 to |
 |             |                |      | 9 (7.5); writing 1 clears a bit; power-on 0 |
 +-------------+----------------+------+---------------------------------------------+
-| 0x003       | CTU_COUNT      | RO   | [31:0] summaries sent since ``rst_n``       |
+| 0x003       | CTU_COUNT      | RO   | [31:0] summaries whose beat B has been      |
+|             |                |      | taken since ``rst_n``                       |
 +-------------+----------------+------+---------------------------------------------+
-| 0x004       | ID             | RO   | 0x4D44_4502 (0x4D44_4501 in releases 1.0,   |
-|             |                |      | 1.1 and 1.2)                                |
+| 0x004       | ID             | RO   | 0x4D44_4502                                 |
 +-------------+----------------+------+---------------------------------------------+
 | 0x005       | ETHRESH        | RW   | [31:0] early termination threshold (7.4);   |
 |             |                |      | power-on 0                                  |
@@ -385,9 +390,9 @@ reads return 0.
 | 0x010-0x01F | WEIGHT0-15     | RW   | [7:0] texture weight k, unsigned 1.7;       |
 |             |                |      | power-on 0x80                               |
 +-------------+----------------+------+---------------------------------------------+
-| 0x020       | LAMBDA_ACTIVE  | RO   | committed λ                                 |
+| 0x020       | LAMBDA_ACTIVE  | RO   | committed λ; power-on 0x0010                |
 +-------------+----------------+------+---------------------------------------------+
-| 0x030-0x03F | WEIGHT_ACTIVE  | RO   | committed weights                           |
+| 0x030-0x03F | WEIGHT_ACTIVE  | RO   | committed weights; power-on 0x80            |
 +-------------+----------------+------+---------------------------------------------+
 
 LAMBDA and WEIGHT hold the shadow tables. Writes to them change no cost
@@ -421,7 +426,8 @@ threshold below, and 0 otherwise.
 +-----------------------+---------------------------------------------------+
 
 With ETHRESH at 0 the flag is never set, so an engine whose ETHRESH is
-never written behaves as release 1.0. Summary beats carry no flag.
+never written sends every best-update record with ``below`` at 0. Summary
+beats carry no flag.
 
 The last beat of a record's candidate decides which value of ETHRESH its
 flag uses. For an unsplit candidate it is the last beat of the share whose
@@ -476,7 +482,7 @@ is freed (section 5). A set bit then changes only as listed below.
 +-------------------------------------------+-------------------------------------------+
 
 The cycle of a write is the ``clk`` cycle in which the engine performs
-it. Bit 9 follows these rules exactly as bits 0 to 8 do.
+it.
 
 8. Resets
 =========
@@ -493,20 +499,34 @@ the engine after synchronization. Their effects are listed below.
 |                      | and committed tables and ETHRESH keep their contents. A   |
 |                      | register request waits until the reset ends.              |
 +----------------------+-----------------------------------------------------------+
-| ``rst_reg_n`` alone  | Resets the clk_reg side of the register port. ``reg_ack`` |
-|                      | is low and requests are ignored until it ends. A write in |
-|                      | flight either takes effect whole or not at all. The       |
-|                      | engine runs on, and STATUS keeps every flag.              |
+| ``rst_reg_n`` alone  | Resets the register port, both sides of its handshake.    |
+|                      | ``reg_ack`` and ``reg_rdata`` are low, and requests are   |
+|                      | ignored, until it ends. A write in flight either takes    |
+|                      | effect whole or not at all. The engine runs on, and       |
+|                      | STATUS keeps every flag.                                  |
 +----------------------+-----------------------------------------------------------+
 | both together        | As both above, and the shadow and committed tables and    |
-|                      | ETHRESH take their power-on values.                       |
+|                      | ETHRESH take their power-on values. They do so when both  |
+|                      | pins are low at one rising edge of ``clk``, and never in  |
+|                      | part.                                                     |
 +----------------------+-----------------------------------------------------------+
 
-Every valid and ready output of the ``clk`` domain is low from at most 3
-cycles after ``rst_n`` falls until the reset ends. Transfers that complete
-in those cycles are discarded. After ``rst_n`` rises the engine accepts
-transfers again within 4 cycles. An access offered in the first cycle
-after a reset ends is taken as soon as its ready is high.
+Outside power-on, a pulse of ``rst_n`` that is low at one rising edge of
+``clk`` is a full reset. Every valid and ready output of the ``clk``
+domain is low from at most 3 cycles after ``rst_n`` falls until the reset
+ends. Transfers that complete in those cycles are discarded. After
+``rst_n`` rises the engine accepts transfers again within 4 cycles. An
+access offered in the first cycle after a reset ends is taken as soon as
+its ready is high.
+
+``reg_ack`` and ``reg_rdata`` are low from the second rising edge of
+``clk_reg`` after ``rst_reg_n`` falls, or the third where the fall meets
+the setup time of the first, until the first access after the reset is
+acknowledged. A pulse of ``rst_reg_n`` that is low at one rising edge of
+``clk_reg`` is a full reset of the register port, and an access offered
+in the first ``clk_reg`` cycle after it ends is performed once and then
+acknowledged. A pulse that no rising edge of ``clk_reg`` sees leaves the
+register port as it stands.
 
 With both resets held for at least 4 cycles of each clock, no valid, ready
 or acknowledge output is unknown afterwards, and ``reg_rdata`` is known.

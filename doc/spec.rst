@@ -254,19 +254,20 @@ does not come is not used.
 | recon_in_valid,     | in  | 1, 160| reconstruction return lane from the outer side |
 | _data               |     |       |                                                |
 +---------------------+-----+-------+------------------------------------------------+
-| recon_out_valid,    | out | 1, 160| reconstruction return lane to the inner side   |
-| _data               |     |       |                                                |
+| recon_out_valid,    | out | 1, 160| reconstruction return lane to the inner side,  |
+| _data               |     |       | one register                                   |
 +---------------------+-----+-------+------------------------------------------------+
 | msg_in_valid, _data | in  | 1, 58 | outer neighbour's own message lane             |
 +---------------------+-----+-------+------------------------------------------------+
 | msg_own_valid, _data| out | 1, 58 | this partition's messages                      |
 +---------------------+-----+-------+------------------------------------------------+
-| msg_fwd_valid, _data| out | 1, 58 | outer neighbour's messages, one hop on         |
+| msg_fwd_valid, _data| out | 1, 58 | outer neighbour's messages, one register       |
 +---------------------+-----+-------+------------------------------------------------+
 
 On both spine lanes a message with hop 0 is for this partition. One with
-hop 1 is passed on, registered, with hop 0. The outer partition of a side
-never receives hop 1, and its outer inputs are tied to 0 at the top.
+hop 1 is passed on through one register, with hop 0. The outer partition
+of a side never receives hop 1, and its outer inputs are tied to 0 at the
+top.
 
 The wide lane carries, for each CTU and partition, one table beat (kind 0)
 and then the 96 source beats (kind 1) of the quadrant, into the idle
@@ -280,7 +281,11 @@ The narrow lane carries the commands below in ``ctrl_*_data``.
 +======+================+=======================================================+
 | 0    | READ           | [6:0] beat b of the output slot; the beat returns on  |
 |      |                | the reconstruction lane, in request order. The read   |
-|      |                | of beat 95 frees the output slot.                     |
+|      |                | of beat 95 frees the output slot. Up to 16 READs may  |
+|      |                | be outstanding. They are served in order, one a       |
+|      |                | cycle, and one that meets a fill write waits a cycle  |
+|      |                | (4.2). Each beat leaves on ``recon_out`` 2 cycles     |
+|      |                | after its READ is served.                             |
 +------+----------------+-------------------------------------------------------+
 | 1    | SHARE_VERDICT  | [0] keep; applies to the oldest unresolved share. A   |
 |      |                | kept share becomes the best share of its CTU, and     |
@@ -674,18 +679,20 @@ Before the freeze, run r007 counted the partition after placement only,
 and the top's figure in that column is from its first floorplan (run
 r015). Run r036 is the partition at the freeze, and the top's figures in
 that column are those of the same RTL (synthesis at the freeze, layout
-run r035). The RTL of the partition has not changed since, but its
-synthesis inputs have. The candidate input budgets of section 10.4,
-tightened after the freeze, add 658 cells (42,274 with the synthesis
-settings of the freeze), and the synthesis aim per level adds 306. The
-top's own count grew by 55 cells, 34 of them from its synthesis aim of
-95% of the period and the rest from the post-freeze change of commit
-6aeea4b.
+run r035). The partition of runs r041 and r042 has the RTL of the
+freeze, and its synthesis inputs differ. The candidate input budgets of
+section 10.4, tightened after the freeze, add 658 cells (42,274 with the
+synthesis settings of the freeze), and the synthesis aim per level adds
+306. The top's own count grew by 55 cells, 34 of them from its
+synthesis aim of 95% of the period and the rest from the post-freeze
+change of commit 6aeea4b. In the partition's RTL, the sequencer repair
+of commit 7b2c400 is the only change of logic since the freeze (table
+below).
 
-The engine as built is therefore 4 x 50,771 + 35,774 = 238,858 placed
-cells and 40 SRAMs (run r042), against the estimate of 273,000 instances
+The engine of run r042 is therefore 4 x 50,771 + 35,774 = 238,858
+placed cells and 40 SRAMs, against the estimate of 273,000 instances
 (4 x 62,000 + 25,000). Synthesized, it is 4 x 42,580 + 19,716 = 190,036
-cells. The design is 12.5% under the estimate at the largest value of
+cells. That design is 12.5% under the estimate at the largest value of
 the sizing parameter, and no function was added or removed to approach
 it.
 
@@ -708,11 +715,41 @@ or need that called for it. None changes the outline.
 |         |                                           | pipeline showed a short    |
 |         |                                           | false reset (run r041).    |
 +---------+-------------------------------------------+----------------------------+
-| eco/    | Release 1.1: the early termination        | The prediction pipe stops  |
-| patch   | threshold ETHRESH and the flag ``below``  | its candidate search for a |
-|         | of best-update records, as a functional   | quadrant once a candidate  |
-|         | ECO on the routed 1.0 top (section 12).   | is good enough. The layout |
-|         | The 1.0 RTL is unchanged.                 | was frozen (run r050).     |
+| 5043f7a | Release 1.1: the early termination        | The prediction pipe stops  |
+|         | threshold ETHRESH and the flag ``below``  | its candidate search for a |
+|         | of best-update records (section 12),      | quadrant once a candidate  |
+|         | released as ``eco/release_1_1.patch`` and | is good enough. The layout |
+|         | a functional ECO on the routed 1.0 top.   | was frozen (run r050).     |
+|         | The RTL holds it from release 1.4.        |                            |
++---------+-------------------------------------------+----------------------------+
+| 5366669 | Release 1.3: STATUS bit 9, the sticky     | Firmware that polls STATUS |
+|         | flag of a saturated winning cost, and ID  | must see a saturated       |
+|         | 0x4D44_4502 (section 14), released as     | winning cost. The base     |
+|         | ``eco/release_1_3.patch`` and a           | layers of release 1.2 were |
+|         | metal-only fix on the spare cells of      | kept.                      |
+|         | release 1.2. The RTL holds it from        |                            |
+|         | release 1.4.                              |                            |
++---------+-------------------------------------------+----------------------------+
+| 7b2c400 | Release 1.4, partition: a first beat that | Without it, a CTU closed   |
+|         | changes the sequence bit closes the open  | by a missing ``last`` flag |
+|         | CTU on the conditions of a close token,   | is decided only once the   |
+|         | and waits in the port register until its  | next CTU's source has      |
+|         | own CTU admits it                         | reached the partition. The |
+|         | (``mde_candidate_sequencer.sv``).         | pause run's sequence_close |
+|         |                                           | case fails (11.2).         |
++---------+-------------------------------------------+----------------------------+
+| 7b2c400 | Release 1.4, top: the clk side of the     | Without it, a pulse of     |
+|         | register handshake resets from            | ``rst_reg_n`` across one   |
+|         | ``host_reset_n`` through                  | or two ``clk_reg`` edges   |
+|         | ``u_handshake_reset_sync``, the clk_reg   | lets the clk side carry    |
+|         | side is held to the end of the register   | out the cut access again   |
+|         | behind its synchronizer, and ``reg_ack``  | and the clk_reg side       |
+|         | and ``reg_rdata`` are gated with that     | acknowledge it in the      |
+|         | reset (7.4, 10.2). The change is in       | cycle of the next request. |
+|         | ``mde_top.sv``, ``mde_register_host.sv``  | The reset_reg run fails    |
+|         | and ``mde_register_port.sv``, and         | with ``reg_ack`` high and  |
+|         | sign-off's crossing list names            | no request after a write   |
+|         | ``u_handshake_reset_sync``.               | cut at edge 4 (11.2).      |
 +---------+-------------------------------------------+----------------------------+
 
 7. Clocks and resets
@@ -817,25 +854,32 @@ sets their power-on values (Johor-MDE Interface, section 8).
 7.4 Resets
 ----------
 
-``rst_n`` and ``rst_reg_n`` are asynchronous at the pins. Each enters a
-two-flop synchronizer, ``mde_reset_sync``, whose flops have no reset, so
-both the assertion and the release reach the logic synchronously. Inside
-the engine every reset is synchronous, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizers are listed below.
+``rst_n`` and ``rst_reg_n`` are asynchronous at the pins. They reach the
+logic through two-flop synchronizers, ``mde_reset_sync``, whose flops
+have no reset, so both the assertion and the release reach the logic
+synchronously. Inside the engine every reset is synchronous, because no
+ASAP7 scan flop has an asynchronous reset. The synchronizers are listed
+below.
 
-+-----------------+-------------+--------------------------------------------+
-| reset pin       | clock       | resets                                     |
-+=================+=============+============================================+
-| ``rst_n``       | ``clk``     | the engine, and the partitions through     |
-|                 |             | their ``reset_n`` pins, while register     |
-|                 |             | requests wait                              |
-+-----------------+-------------+--------------------------------------------+
-| ``rst_reg_n``   | ``clk_reg`` | the clk_reg side of the register port      |
-+-----------------+-------------+--------------------------------------------+
-| ``rst_reg_n``   | ``clk``     | the clk side of the register handshake,    |
-|                 |             | and the table registers together with      |
-|                 |             | ``rst_n``                                  |
-+-----------------+-------------+--------------------------------------------+
++------------------+-------------+----------------------------+--------------------------------+
+| input            | clock       | synchronizer               | resets                         |
++==================+=============+============================+================================+
+| ``rst_n``        | ``clk``     | ``u_reset_sync``           | the engine, and the partitions |
+|                  |             |                            | through their ``reset_n``      |
+|                  |             |                            | pins, while register requests  |
+|                  |             |                            | wait                           |
++------------------+-------------+----------------------------+--------------------------------+
+| ``rst_reg_n``    | ``clk_reg`` | ``u_host_reset_sync``,     | the clk_reg side of the        |
+|                  |             | then the register          | register handshake, and        |
+|                  |             | ``host_reset_n``           | ``reg_ack`` and ``reg_rdata``  |
++------------------+-------------+----------------------------+--------------------------------+
+| ``host_reset_n`` | ``clk``     | ``u_handshake_reset_sync`` | the clk side of the register   |
+|                  |             |                            | handshake (``u_req_sync``,     |
+|                  |             |                            | ``engine_ack``)                |
++------------------+-------------+----------------------------+--------------------------------+
+| ``rst_reg_n``    | ``clk``     | ``u_register_reset_sync``  | the table registers, only      |
+|                  |             |                            | together with ``rst_n``        |
++------------------+-------------+----------------------------+--------------------------------+
 
 The synchronized ``rst_n`` goes straight to the flops that drive the
 valid and ready outputs of both levels, and through one more register to
@@ -861,6 +905,42 @@ the same path, so the engine accepts transfers again within 4 cycles of
 ``rst_n`` rising. The effects of each reset alone are given in the
 Johor-MDE Interface, section 8.
 
+The clk_reg side of the register handshake is held in reset from the
+output of ``u_host_reset_sync`` to the end of the register behind it,
+``host_reset_n``, so its reset lasts one ``clk_reg`` cycle longer than
+the synchronizer output. ``host_reset_n`` crosses into ``clk`` to reset
+the clk side of the handshake, so both sides follow one ``clk_reg``
+sample of ``rst_reg_n``. The clk side is released at least a whole
+``clk_reg`` cycle after the clk_reg side has dropped its request, and
+never while a request cut by the reset is still up. ``reg_ack`` and
+``reg_rdata`` are gated with the clk_reg side's reset (10.2). The cycles
+after ``rst_reg_n`` falls are counted below in rising edges of
+``clk_reg``.
+
++------+-----------------------------------------------------------+
+| edge | effect                                                    |
++======+===========================================================+
+| 1    | first synchronizer stage takes the reset                  |
++------+-----------------------------------------------------------+
+| 2    | synchronized reset asserted, ``reg_ack`` and              |
+|      | ``reg_rdata`` low                                         |
++------+-----------------------------------------------------------+
+| 3    | clk_reg side of the handshake cleared, ``host_reset_n``   |
+|      | low                                                       |
++------+-----------------------------------------------------------+
+
+Where the fall meets the setup window of edge 1, each step comes one
+edge later, so ``reg_ack`` and ``reg_rdata`` are low from the second or
+the third rising edge of ``clk_reg`` after ``rst_reg_n`` falls. They
+stay low until the first access after the reset is acknowledged. The
+clk side of the handshake is cleared at the third rising edge of ``clk``
+after edge 3, or the fourth, which in functional mode lies within the
+same ``clk_reg`` cycle. A pulse of ``rst_reg_n`` that is low at one
+rising edge of ``clk_reg`` is a full reset of the register port. A pulse
+that no rising edge of ``clk_reg`` sees leaves the register port as it
+is. Alone it resets nothing, and with ``rst_n`` it resets the table
+registers where both pins are low at one rising edge of ``clk``.
+
 7.5 Clock-domain crossings
 --------------------------
 
@@ -868,8 +948,11 @@ The register port crosses between the domains with a four-phase
 handshake. The request crosses into ``clk`` and the acknowledge back into
 ``clk_reg``, each through a two-flop synchronizer, ``mde_sync``. Address,
 write data and read data are held stable for the whole handshake and
-cross without synchronizers. The reset pins are the only other
-asynchronous inputs.
+cross without synchronizers. The reset of the handshake crosses as well.
+``host_reset_n``, the clk_reg side's registered sample of ``rst_reg_n``,
+enters ``clk`` through ``u_handshake_reset_sync`` and resets the clk side
+(7.4), so that both sides follow one sample of the pin. The reset pins
+are the only other asynchronous inputs.
 
 8. Scan and test
 ================
@@ -1046,7 +1129,15 @@ The flop figures are rounded from the worst placed path of run r007
 (81.9 ps clock to output of an SDFHx1, and 31.8 ps setup). About 560 ps of logic
 per stage is the design rule, so products wider than 16 x 16 bits take
 two stages. Every top-level port, every partition port and every SRAM
-output is registered.
+output is registered, except ``reg_ack`` and ``reg_rdata``. These leave
+their flops through one AND gate with the clk_reg side's reset (7.4),
+which comes from flops on the same clock. Without the gate, an access
+that completes on the edge at which the reset leaves the synchronizer
+would show its acknowledge for one cycle after a short ``rst_reg_n``
+pulse, and the requester would take it for the acknowledge of its next
+request. Their budgets (10.3) leave 5 ns of the ``clk_reg`` period in
+functional mode and 3 ns in shift mode for a flop and one gate, so the
+gate costs no timing.
 
 10.3 Top-level ports
 --------------------
@@ -1074,15 +1165,98 @@ top are listed below. Every minimum delay is 0.
 +------------------------------------------+-----+-------------+-----------+
 | ``reg_ack``, ``reg_rdata``               | out | 5 ns        | 2 ns      |
 +------------------------------------------+-----+-------------+-----------+
-| ``scan_en``                              | in  | 280 ps      | 280 ps    |
-+------------------------------------------+-----+-------------+-----------+
-| ``scan_in``, ``scan_out``                | in, | 280 ps      | 2 ns      |
+| ``scan_in``, ``scan_out``                | in, | 70 ps       | 2 ns      |
 |                                          | out |             |           |
 +------------------------------------------+-----+-------------+-----------+
 
 The register port pins and the pins of scan chain 19 are timed against
 ``clk_reg``, all others against ``clk``. Inputs are driven by a BUFx2,
-and outputs carry 5 fF.
+and outputs carry 5 fF. The constraints of both modes and the top's
+sign-off configuration hold these budgets.
+
+The chip drives and reads the scan pins in shift mode only. In
+functional mode they take 70 ps outside the block, because their links
+to partitions 2 and 3 run the length of the corridor. On the routed top
+of run r063 the link from ``scan_in[10]`` to its first flop in
+partition 2 took 466 ps at SS, 331 ps of it in the top's repeaters. The
+70 ps are short of the 280 ps output delay that the other ports keep,
+which is a miss. The routed top of run r063 meets 70 ps and misses
+280 ps, as listed below.
+
++-----------------------------+-----------+-----------------------+---------------+
+| pins and check              | endpoints | slack at 280 ps       | slack at 70 ps|
++=============================+===========+=======================+===============+
+| ``scan_in``, setup at SS    | 20        | -158.8 ps, a miss     | 51.2 ps       |
++-----------------------------+-----------+-----------------------+---------------+
+| ``scan_out``, setup at SS   | 20        | -110.1 ps, a miss     | 99.9 ps       |
++-----------------------------+-----------+-----------------------+---------------+
+| ``scan_in``, hold at FF     | 20        | 51.2 ps               | 51.2 ps       |
++-----------------------------+-----------+-----------------------+---------------+
+| ``scan_out``, hold at FF    | 20        | 108.2 ps              | 108.2 ps      |
++-----------------------------+-----------+-----------------------+---------------+
+
+``scan_en`` has no budget within one cycle. It is quasi-static, and the
+constraints hold it at 0 in the functional mode and at 1 in the shift
+mode by case analysis, so sign-off does not time it. A change of
+``scan_en`` must be launched at least one shift period, 5 ns, before the
+first edge of ``clk`` or ``clk_reg`` that depends on the new value,
+counted from the mean clock arrival like the port budgets. An at-speed
+pattern therefore launches on capture, never on shift, and the first
+shift edge comes 5 ns or more after ``scan_en`` rises. The 5 ns are
+shared as below.
+
++-------------------------------------------------------------+---------+
+| share                                                       | ps      |
++=============================================================+=========+
+| chip, from the launching edge to the top's ``scan_en`` pin  | 280     |
++-------------------------------------------------------------+---------+
+| top, from its pin to the ``scan_en`` pins of the partitions | 3,720   |
++-------------------------------------------------------------+---------+
+| partition, from its pin to every scan flop and clock gate,  | 1,000   |
+| setup and uncertainty included                              |         |
++-------------------------------------------------------------+---------+
+| settling time of ``scan_en``                                | 5,000   |
++-------------------------------------------------------------+---------+
+
+A partition's tree spans one partition and is laid out within one main
+cycle behind its 300 ps input budget, so 1 ns leaves it ample margin.
+The top's tree crosses the die, and layout bounds it by the settling
+time alone, so repair builds it from small buffers. On the routed top of
+run r063 it reached partition 3 about 2.24 ns after the pin.
+
+The scan enable check (``make scan-enable``) times the settling time on
+the routed netlist of a level with its extracted parasitics. The case
+analysis on ``scan_en`` is lifted, and every path from the pin must end
+within 5 ns at SS. The partition is timed alone, with 4 ns in front of
+its pin. The top is timed flat, with the partitions' netlists and
+parasitics and 280 ps in front of its pin, so its figure covers the
+whole block. The SE pin of each scan flop and the test enable of each
+clock gate must be reached. Hold is timed at FF from a change at an edge
+of either clock with no delay outside the block. The chip therefore must
+not change ``scan_en`` before the mean clock arrival of the edge that
+launches the change, which a register on its balanced tree meets. The
+figures of run r063 are listed below.
+
++------------------------------------------+-----------+-------------------------+
+| level and check                          | endpoints | worst slack             |
++==========================================+===========+=========================+
+| partition, settling in 5 ns at SS        | 7,206     | 618.7 ps                |
++------------------------------------------+-----------+-------------------------+
+| partition, hold at FF                    | 7,206     | 30.3 ps                 |
++------------------------------------------+-----------+-------------------------+
+| top with partitions, settling in 5 ns at | 36,761    | 2,057.5 ps              |
+| SS                                       |           |                         |
++------------------------------------------+-----------+-------------------------+
+| top with partitions, hold at FF          | 36,761    | 118.4 ps                |
++------------------------------------------+-----------+-------------------------+
+| top with partitions, settling in one     | 36,761    | -2,233.5 ps             |
+| main cycle (709 ps) at SS                |           |                         |
++------------------------------------------+-----------+-------------------------+
+
+The last line is no requirement. It shows that a change of ``scan_en``
+within one functional cycle reaches none of the block's scan flops and
+clock gates in time, the latest by 2,233.5 ps. The routed block settles
+2.94 ns after the launching edge, the chip's 280 ps included.
 
 10.4 Partition ports
 --------------------
@@ -1233,7 +1407,14 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 | reset_reg    | ``rst_reg_n`` alone with a write in flight, and a read in  |
 |              | the first cycle after it, then a pulse of two ``clk_reg``  |
 |              | edges with a write in flight while the next request's      |
-|              | address is already on the port                             |
+|              | address is already on the port. Then 88 cuts, a write and  |
+|              | a read cut at each ``clk_reg`` edge 1 to 11 of the access  |
+|              | by pulses that exactly one and exactly two edges see, each |
+|              | followed by a write or a read in the first cycle after the |
+|              | pulse and by read-backs. ``reg_ack`` must rise only on an  |
+|              | edge that saw ``reg_req`` high and answer every request    |
+|              | once, and a cut write whose acknowledge rose must be in    |
+|              | the registers                                              |
 +--------------+------------------------------------------------------------+
 | errors       | missing ``last`` flag, extra share, close tokens, empty    |
 |              | quadrants and CTUs, no winner, saturated cost, ties, a     |
@@ -1249,7 +1430,11 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 |              | and 3 offer nothing behind them. Stream 1 closes CTU 4 by  |
 |              | a sequence change with the next source long in place.      |
 |              | Beats 1 to 95 of every candidate carry all tag and rate    |
-|              | bits set                                                   |
+|              | bits set. The run ends with ``rst_n`` alone and the        |
+|              | sequence_close case, in which stream 0 closes CTU 0 by a   |
+|              | sequence change while the source of CTU 1 is held back.    |
+|              | The summary of CTU 0 must leave within 200 cycles of that  |
+|              | close and its 384 reconstruction beats within 616          |
 +--------------+------------------------------------------------------------+
 | mix_a, mix_b | random CTUs, tables, errors and timing, with a seed        |
 +--------------+------------------------------------------------------------+
@@ -1978,6 +2163,11 @@ measure. Those that exist are listed below.
 |                           | against 7.2, and setup at SS and hold at FF on     |
 |                           | every path across a level boundary (``make flat``) |
 +---------------------------+----------------------------------------------------+
+| scan enable               | every path from ``scan_en`` of a routed level ends |
+|                           | within the 5 ns settling time at SS and meets hold |
+|                           | at FF, and reaches every SE pin and clock gate     |
+|                           | test enable (10.3, ``make scan-enable``)           |
++---------------------------+----------------------------------------------------+
 | equivalence               | the last netlist of a level proved equal to the    |
 |                           | RTL with scan held off (``make equiv``)            |
 +---------------------------+----------------------------------------------------+
@@ -2035,25 +2225,45 @@ The floorplan check passes a scan flop off the chains only when it is
 named ``spare_*``, its D, SI, SE and CLK are driven by tie cells and its
 QN is open. Such flops are reported as spare flops off the chains.
 
-Both layout checks and the spare report are tested on good and bad cases
-of their own by ``scripts/test_checks.sh``. The spare cases are cut at
-test time from the spare stage's routed DEF of each level: one group
-taken out, one spare moved into a hold-buffer strip of the partition or
-into the channel between partitions 0 and 1, and, for the floorplan
-check, one spare flop with its SI taken off its tie net. A missing spare
-DEF fails those cases. ``--cases fixed`` runs only the committed cases,
-which need no build, and ``--cases layouts`` only the cases cut from the
-built layouts; CI runs the first before any layout is built and the second
-after the metal stage of release 1.3. The layout cases also run the metal
-check (14.4) on the metal top, on a copy with one fill cell moved by a
-site and on a copy with one unlisted net's wire moved, and the
-equivalence check (14.5) on a copy of the metal netlist whose
-``status[9]`` flop has lost its reset term. They fail when the metal top
-is missing. Each of the other checks was seen to fail on a
+Both layout checks, the spare report and the start check (13.6) are
+tested on good and bad cases of their own by ``scripts/test_checks.sh``.
+The spare cases are cut at test time from the final DEF of each spare
+level: one group taken out, one spare moved into a hold-buffer strip of
+the partition or into the channel between partitions 0 and 1, and, for
+the floorplan check, one spare flop with its SI taken off its tie net.
+The start check runs on the partition's routed repair
+(``build/mde_partition/eco.def``) and on a copy of it with one cell
+moved. A missing DEF fails the cases that need it.
+``--cases fixed`` runs only the committed cases, which need no build, and
+``--cases layouts`` only the cases cut from the built layouts. CI runs
+the first before any layout is built. The second needs both spare levels
+and is run on its own, since neither CI nor ``make signoff`` runs it.
+Each of the other checks but the scan enable check was seen to fail on a
 planted fault (run record r027, and run r045 for the clock-gate run).
+
+The scan enable check times the final netlist and parasitics of a
+level, at the top with those of the partitions, in one session at SS and
+one at FF, and then judges both. It ends with ``SCAN ENABLE PASS`` and
+the worst slack and endpoint count of each session, or with
+``SCAN ENABLE FAIL`` and exit code 1 on any of the faults below:
+
+* a session that is missing, ends in an error or leaves no complete
+  report,
+* an endpoint that misses, or an SE pin or clock gate test enable with
+  no timed path,
+* a driver of the scan enable tree without parasitics,
+* a report of worst paths with no path from ``scan_en``.
+
+Spare flops, whose SE is tied low, are counted apart. CI and
+``make signoff`` run the check on both levels and on both spare levels.
+Tried on a bound too small, a missing parasitics file, a truncated
+netlist and a tied SE pin, it fails on each.
 
 12. Release 1.1 ECO
 ===================
+
+Subsections 12.2 to 12.5 record how release 1.1 was built, by stages
+that run at commit 23b8ee8 and are not part of this build.
 
 12.1 Change
 -----------
@@ -2061,11 +2271,13 @@ planted fault (run record r027, and run r045 for the clock-gate run).
 Release 1.1 adds the early termination threshold ETHRESH at register
 address 0x005 and the flag ``below`` in bit [44] of best-update records
 (Johor-MDE Interface, sections 7.2 and 7.4). The prediction pipe reads
-the flag to stop its candidate search for a quadrant. The block was
-signed off and its layout frozen, so the change is made as a functional
-ECO on the routed top of release 1.0. It uses the reserved record bit and
-an unused register address, so no port, pin or partition changes, and the
-partition's database and views are those of release 1.0.
+the flag to stop its candidate search for a quadrant. The change uses the
+reserved record bit and an unused register address, so no port or pin
+changes. The block of release 1.0 was signed off and its layout frozen,
+so release 1.1 made the change as a functional ECO on the routed top of
+release 1.0 and kept the partition's database and views. The change is
+part of the RTL, and release 1.4 lays it out with the rest of both
+levels.
 
 The RTL change is confined to three modules of the top, listed below.
 
@@ -2104,13 +2316,13 @@ on ``clk``, 69 flops in all.
 12.2 Sources and builds
 -----------------------
 
-The RTL, bench and model of release 1.0 stay as they are, and
-``make LEVEL=mde_top final`` still builds the 1.0 top from them. The
-changes of release 1.1 stand as one patch, ``eco/release_1_1.patch``,
-which ``make eco-source`` applies to a copy of ``rtl``, ``tb``,
-``model``, ``sim`` and ``tests`` under ``build/eco/src``.
-``scripts/eco_patch.sh`` writes the patch again from an edited copy.
-``make eco-top`` builds the 1.0 levels if needed and then the ECO top in
+In release 1.1 the RTL, bench and model of release 1.0 stood unchanged,
+and ``make LEVEL=mde_top final`` built the 1.0 top from them. The
+changes of release 1.1 stood as one patch, ``eco/release_1_1.patch``,
+which ``make eco-source`` applied to a copy of ``rtl``, ``tb``,
+``model``, ``sim`` and ``tests`` under ``build/eco/src``
+(``scripts/eco_patch.sh`` writes the patch from an edited copy).
+``make eco-top`` built the 1.0 levels if needed and then the ECO top in
 ``build/eco/mde_top``, with the partition and the manufacturability rules
 of ``build`` linked in, never rebuilt.
 
@@ -2190,7 +2402,7 @@ The ECO top has its own sign-off configuration,
 ``signoff/mde_top_eco.toml``, which includes the top's locked limits. It
 judges the patched RTL and its bench (``eco/design.json``) and the
 synthesized netlist of the patched RTL, and drops the structure allowance
-for ``reg_wdata[31:16]``, which are read now. Its ``[frozen]`` table
+for ``reg_wdata[31:16]``, which ETHRESH reads. Its ``[frozen]`` table
 starts from the routed 1.0 top with its fill and keeps ports, pins, pin
 order, outline and placement. Its ``except`` list names the 18 cells of
 the changed cones that the netlist update removed, and nothing else. The
@@ -2198,21 +2410,25 @@ comparison reported no fill cell among its changes, so the list names
 none, and the start is the database with its fill. The goals are at most
 1,500 cells added, and the cells moved and nets rerouted are recorded.
 
-The project's checks of 11.5 run on the ECO top as on the 1.0 top, and
-``make signoff`` runs them after both 1.0 levels. The static drop of the
-partition and of the ECO top are added per rail as for release 1.0.
+The project's checks of 11.5 ran on the ECO top as on the 1.0 top, after
+both 1.0 levels in the ``make signoff`` of release 1.1. The static drops
+of the partition and of the ECO top were added per rail as for release
+1.0.
 
-13. Release 1.2 spare cells
-===========================
+13. Spare cells
+===============
 
 13.1 Purpose
 ------------
 
-Release 1.2 adds groups of spare cells to the released layouts of both
-levels, so that a logic fix found after the base layers are made can be
-done in metal only. The function, the RTL, the constraints and every cell
-of releases 1.0 (partition) and 1.1 (top) stay as released. The groups are
-added as an all-layer ECO on each level's routed database.
+Groups of spare cells are added to the routed layouts of both levels, so
+that a logic fix found after the base layers are made can be done in
+metal only. The groups are added as an all-layer ECO on each level's
+routed repair (13.6). The function, the RTL, the constraints and every
+cell of those databases stay as they are. The hand-off of release 1.4 is taken from
+the spare levels. Release 1.2 added the same groups, by the same stages,
+to the routed partition of release 1.0 and the routed ECO top of release
+1.1, and release 1.3 used two of the top's groups (section 14).
 
 13.2 Group composition
 ----------------------
@@ -2299,13 +2515,13 @@ which their gate passes its other inputs, so that a fix can take one
 input and leave the others tied: both NAND inputs, the AND inputs of the
 AOI21 and the OR-gated input of the OAI21 go high, the rest low. The scan
 flops' D, SI, SE and clock are tied low. A tied clock leaves the clock
-tree exactly as released, with no added load on a leaf net, so insertion
-delay and skew do not change. A fix clocks the flops it takes from the
-nearest ungated leaf net of ``clk``. The tied flops are off the scan
-chains, so the chain lengths do not change (8.2). Every spare is marked
-``dont_touch`` and has an instance name of the form ``spare_gNN_ROLE``
-(``spare_g07_sdfh1``), by which scripts find it. The tie nets are named
-``spare_gNN_low`` and ``spare_gNN_high``.
+tree exactly as it stands at the start, with no added load on a leaf net,
+so insertion delay and skew do not change. A fix clocks the flops it
+takes from the nearest ungated leaf net of ``clk``. The tied flops are
+off the scan chains, so the chain lengths do not change (8.2). Every
+spare is marked ``dont_touch`` and has an instance name of the form
+``spare_gNN_ROLE`` (``spare_g07_sdfh1``), by which scripts find it. The
+tie nets are named ``spare_gNN_low`` and ``spare_gNN_high``.
 
 13.5 Metal fixes
 ----------------
@@ -2321,24 +2537,39 @@ partition's own chains. The fix is routed on the level's signal layers
 13.6 Stages
 -----------
 
-The spare stages start from each level's routed database before fill:
-the partition's route stage of release 1.0, and the ECO top's route stage
-of release 1.1. The final stage of both levels adds nothing but fill,
-extraction, netlist and views, so these starts hold every cell of the
-released levels but the fill (``scripts/start_check.py``, which fails on
-a start that lacks or moves a cell). ``spares`` (flow/spares.tcl) adds the
-groups and ties, and ``spares_route`` (flow/spares_route.tcl) routes the
-tie nets, the only new nets, with the wires of every other net in place.
-The usual final stage follows. The spare top is placed, timed and merged
-with the spare partition's views and GDS. Its abstract is the same as
-that of release 1.0.
+The spare stages of each level start from its routed repair ``eco``
+before fill. That stage (flow/eco.tcl, with the settings of
+flow/mde_partition/eco.tcl and flow/mde_top/eco.tcl) repairs timing on
+extracted parasitics after routing. The final stage of both levels
+starts from the same repair and adds nothing but fill, extraction,
+netlist and views, so these starts hold every cell of the levels' final
+databases but the fill (``scripts/start_check.py``, which fails on a
+start that lacks or moves a cell). ``spares`` (flow/spares.tcl) adds the groups and
+ties, and ``spares_route`` (flow/spares_route.tcl) routes the tie nets,
+the only new nets, with the wires of every other net in place. The usual
+final stage follows. The spare top is placed, timed and merged with the
+spare partition's views and GDS. Its abstract is the same as that of the
+top without spares.
 
-``make spare-partition`` and ``make spare-top`` build the levels into
-``build/spares``, with the synthesized netlists of the released levels
-linked in. The builds of releases 1.0 and 1.1 stay as they are.
+``make spare-partition`` builds the spare partition and
+``make spare-top`` both spare levels into ``build/spares``, each after
+the levels without spares where those are missing. The synthesized netlists
+of the levels are linked in, and their synthesis stages are copied,
+since the equivalence checker takes no hints through a symbolic link.
+
+Each spare level has its own sign-off configuration
+(``signoff/mde_partition_spares.toml``, ``signoff/mde_top_spares.toml``).
+Its ``[frozen]`` table starts from the DEF of the level's start
+(``build/mde_partition/eco.def``, ``build/mde_top/eco.def``) and keeps
+ports, pins, pin order, outline, placement and clock tree, with every
+``spare_*`` cell excepted. Sign-off counts the spare flops as added sinks
+of the tree, although their clocks are tied low.
 
 14. Release 1.3 metal-only ECO
 ==============================
+
+Subsections 14.2 to 14.5 record how release 1.3 was built, by stages
+that run at commit 23b8ee8 and are not part of this build.
 
 14.1 Change
 -----------
@@ -2348,22 +2579,24 @@ cost, as a sticky flag in bit 9 of STATUS, exactly as bits 0 to 8 keep
 theirs, and its ID register reads 0x4D44_4502 (Johor-MDE Interface,
 sections 7.2 and 7.5). In the RTL, the combiner's ``status_set`` stage
 gains bit 9, ``decision_write && pick_a[41]``, and the register port's
-``status`` register, its clear and its read value gain bit 9. The change
-is made at the top in metal only, on the spare cells of release 1.2, with
-the base layers of release 1.2 unchanged. No port, pin, record or other
-register changes, and the partition is that of release 1.2.
+``status`` register, its clear and its read value gain bit 9. No port,
+pin, record or other register changes. Release 1.3 made the change at the
+top in metal only, on the spare cells of release 1.2, with the base
+layers and the partition of release 1.2 unchanged. The change is part of
+the RTL, and release 1.4 lays it out with the rest of both levels, so
+every spare group of release 1.4 stays tied.
 
 14.2 Sources and builds
 -----------------------
 
-The RTL, bench and reset-check changes stand as ``eco/release_1_3.patch``
-(written by ``scripts/eco_patch.sh``), which ``make metal-source``
-applies after the release 1.1 patch to a copy in ``build/metal/src``. The
-patched RTL is synthesized there with the top's settings. That netlist
-serves the equivalence checks and sign-off (``files.synth``) only; the
-layout does not take it. ``make metal-top`` builds the metal top into
-``build/metal/mde_top`` from the final top of release 1.2, whose builds
-stay as they are.
+In release 1.3 the RTL, bench and reset-check changes stood as
+``eco/release_1_3.patch`` (written by ``scripts/eco_patch.sh``), which
+``make metal-source`` applied after the release 1.1 patch to a copy in
+``build/metal/src``. The patched RTL was synthesized there with the top's
+settings. That netlist served the equivalence checks and sign-off
+(``files.synth``) only, and the layout did not take it.
+``make metal-top`` built the metal top into ``build/metal/mde_top`` from
+the final top of release 1.2.
 
 14.3 Mapping onto the spare cells
 ---------------------------------
@@ -2473,4 +2706,4 @@ gave the registers. The checker believes no hint and proves every step
 of the chain, so the verdict is that of the metal netlist as laid out.
 It proves the metal netlist EQUIVALENT to the patched RTL in about 20 s
 (runs r057 and r058), and finds a copy whose ``status[9]`` flop has lost its
-reset term NOT EQUIVALENT (a check-test case).
+reset term NOT EQUIVALENT (run r057).
