@@ -164,10 +164,10 @@ reason = "spare groups (Johor-MDE Specification, section 13): new cells in free 
 # Goals of the spare stage
 # ------------------------------------------------------------------------------
 
-# At most 2% of the 50,771 placed standard cells of release 1.0, taps left out
+# At most 2% of the 51,372 placed standard cells of the partition, taps left out (run r063)
 [[goal]]
 figure = "cells_added"
-max    = 1015
+max    = 1027
 
 [[goal]]
 figure = "cells_moved"

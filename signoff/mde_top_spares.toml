@@ -171,10 +171,10 @@ reason = "spare groups (Johor-MDE Specification, section 13): new cells in free 
 # Goals of the spare stage
 # ------------------------------------------------------------------------------
 
-# At most 2% of the 36,418 placed standard cells of release 1.1, taps left out
+# At most 2% of the 36,467 placed standard cells of the top, taps left out (run r063)
 [[goal]]
 figure = "cells_added"
-max    = 728
+max    = 729
 
 [[goal]]
 figure = "cells_moved"

@@ -36,9 +36,13 @@ set spare_cells {
 }
 
 # Logic that the next metal fix takes, each with a group within the bound
-# of its cells' centre
+# of its cells' centre. The register port's status flops and its read-data
+# flops stand apart, east and west of the SRAMs of source buffer 0, and
+# their common centre falls on an SRAM, so each has a bound of its own
+# (run r063).
 set spare_near_bound  15.0
 set spare_near {
-    register_port  {u_register_port.status* u_register_port.engine_rdata*}
-    combiner       {u_combiner.status_set* u_combiner.share_verdict* u_combiner.ctu_verdict*}
+    register_status  {u_register_port.status*}
+    register_read    {u_register_port.engine_rdata*}
+    combiner         {u_combiner.status_set* u_combiner.share_verdict* u_combiner.ctu_verdict*}
 }
