@@ -187,6 +187,7 @@ module mde_tb;
   // port drivers
   bit drivers_on;
   bit judging;
+  bit reg_judging;
   bit sweeping;
   bit strict_records;
   int case_generation;
@@ -1333,7 +1334,7 @@ module mde_tb;
       reg_ack_request = -1;
       if (reg_req_before === 1'b1) begin
         reg_ack_request = request_before;
-      end else if (judging) begin
+      end else if (judging && reg_judging) begin
         fail($sformatf("reg_ack rose on a clk_reg edge that saw reg_req low (%0d of %0d requests done)", rq_done, rq_tail));
       end
     end
@@ -1346,6 +1347,9 @@ module mde_tb;
     check_ack_rise();
     if (!rst_reg_n) begin
       reg_low_samples++;
+      // The register port is defined from the third clk_reg edge that sees
+      // rst_reg_n low (Interface, section 8), so its checks start there.
+      if (reg_low_samples >= 3) reg_judging = 1'b1;
       if (reg_low_samples >= 4 && judging && reg_ack !== 1'b0) fail("reg_ack not low during rst_reg_n");
       if (reg_low_samples >= 4 && judging && reg_rdata !== 32'h0) begin
         fail($sformatf("reg_rdata %h during rst_reg_n", reg_rdata));
@@ -1353,7 +1357,7 @@ module mde_tb;
       return;
     end
     reg_low_samples = 0;
-    if (!judging) return;
+    if (!judging || !reg_judging) return;
     if ($isunknown({reg_ack, reg_rdata})) fail("unknown value on reg_ack or reg_rdata");
     if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
     case (reg_state)
@@ -3257,6 +3261,7 @@ module mde_tb;
     cycle_limit = MAX_CYCLES;
     drivers_on = 1'b0;
     judging = 1'b0;
+    reg_judging = 1'b0;
     strict_records = 1'b1;
     case_generation = 0;
     src_pos = 0;
