@@ -164,7 +164,7 @@ reason = "spare groups (Johor-MDE Specification, section 13): new cells in free 
 # Goals of the spare stage
 # ------------------------------------------------------------------------------
 
-# At most 2% of the 51,372 placed standard cells of the partition, taps left out (run r063)
+# At most 2% of the 51,372 placed standard cells of the partition, taps left out (run r064)
 [[goal]]
 figure = "cells_added"
 max    = 1027

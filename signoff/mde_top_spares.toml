@@ -171,10 +171,10 @@ reason = "spare groups (Johor-MDE Specification, section 13): new cells in free 
 # Goals of the spare stage
 # ------------------------------------------------------------------------------
 
-# At most 2% of the 36,467 placed standard cells of the top, taps left out (run r063)
+# At most 2% of the 36,363 placed standard cells of the top, taps left out (run r064)
 [[goal]]
 figure = "cells_added"
-max    = 729
+max    = 727
 
 [[goal]]
 figure = "cells_moved"
