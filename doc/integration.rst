@@ -10,8 +10,9 @@ one hard block, ``mde_top``, with its four partitions inside. The
 accelerator places it once in each of its eight pipes. The block has one
 supply and two clocks, routes M1 to M7, and carries its power on M8 and
 M9. Every figure below names the run that gave it. The runs are listed in
-the project's run table. The release run of release 1.0 is r046 and that of
-release 1.1 is r051.
+the project's run table. The release runs of releases 1.0 to 1.3 are
+r046, r051, r054 and r058, and that of release 1.4 is
+r064.
 
 The outline is given below.
 
@@ -147,16 +148,38 @@ timed with a BUFx2 driver and outputs with a 5 fF load.
 +------------------------------------------+-----+-------------+-----------+
 | ``reg_ack``, ``reg_rdata``               | out | 5 ns        | 2 ns      |
 +------------------------------------------+-----+-------------+-----------+
-| ``scan_en``                              | in  | 280 ps      | 280 ps    |
-+------------------------------------------+-----+-------------+-----------+
-| ``scan_in``, ``scan_out``                | in, | 280 ps      | 2 ns      |
+| ``scan_in``, ``scan_out``                | in, | 70 ps       | 2 ns      |
 |                                          | out |             |           |
 +------------------------------------------+-----+-------------+-----------+
 
 The register port and scan chain 19 are timed against ``clk_reg``, all
 other pins against ``clk``. ``rst_n`` and ``rst_reg_n`` are bounded to one
-``clk`` period and carry no hold check. The SDC files of the hand-off
-(section 8) hold these budgets as the timer writes them.
+``clk`` period and carry no hold check. The scan pins are used in shift
+mode only. Their links to partitions 2 and 3 cross the die, so in
+functional mode they take 70 ps, short of the 280 ps of the other
+outputs. This is a miss: with 280 ps the routed block of run r063 fails
+setup at SS by 158.8 ps on ``scan_in`` and by 110.1 ps on ``scan_out``
+(Johor-MDE Specification, section 10.3).
+
+``scan_en`` has no budget within one cycle. A change of ``scan_en`` must
+be launched at least one shift period, 5 ns, before the first edge of
+``clk`` or ``clk_reg`` that depends on the new value, and the chip may
+use 280 ps of that to bring it to the block's pin. It must not be
+launched before the mean clock arrival of its launching edge, as from a
+register on the chip's balanced tree. Launch-on-shift at the functional
+period is therefore not possible. A launch-on-capture pattern lowers
+``scan_en`` at least 5 ns before its first functional edge, and raises it
+again at least 5 ns before the first shift edge. The routed block of run
+r063 settles 2.94 ns after the launching edge, the chip's 280 ps
+included.
+
+The SDC files of the hand-off (section 8) hold the budgets of the table
+as the timer writes them. They hold ``scan_en`` at 0 in the functional
+mode and at 1 in the shift mode by case analysis, so they do not time it.
+The input delay of 280 ps on ``scan_en`` in them applies only where a
+tool lifts that case analysis. The settling time of 5 ns is the
+requirement on ``scan_en``, and the chip checks it on its own path to the
+block's pin.
 
 6. Reserved tracks
 ==================
@@ -226,12 +249,12 @@ them from the signed-off databases of both levels into
 ``build/handoff/RELEASE``, checks them, and lists each file with its
 size, its SHA-256, the release and the commit it was built from in
 ``MANIFEST``. The commit is marked dirty when the tree held uncommitted
-changes. ``RELEASE`` is 1.3 by default, the metal-only fix of section
-13 on the top of release 1.2. ``make handoff RELEASE=1.2`` builds the
-views of both levels with the spare cells of section 12, ``make handoff
-RELEASE=1.1`` those of the ECO top of section 11 and ``make handoff
-RELEASE=1.0`` those of release 1.0, from the same checkout. Releases 1.0
-and 1.1 share the partition's views, and so do releases 1.2 and 1.3.
+changes. ``RELEASE`` is 1.4, the only release that this commit builds,
+and its views are those of both levels with the spare cells of section
+14. The views of an earlier release are built by ``make handoff`` at that
+release's own commit: 513a394 for release 1.0, 5043f7a for 1.1, 1102541
+for 1.2 and 5366669 for 1.3. Releases 1.0 and 1.1 share the partition's
+views, and so do releases 1.2 and 1.3.
 
 +--------------------------------------+----------------------------------------------+
 | file                                 | contents and how it is made                  |
@@ -401,3 +424,79 @@ ports, pins, abstract and clock tree of the top are those of release
 17 is two flops longer (2,577), which the chip's scan patterns must
 take into account. The mapping is given in the Johor-MDE Specification,
 section 14.
+
+14. Release 1.4
+===============
+
+Release 1.4 is a new layout of both levels. The partition and the top
+are synthesized, placed, clocked and routed from one RTL that holds the
+function of release 1.3, and the spare groups of section 12 are added to
+the routed partition and to the top's routed repair as in release 1.2
+(Johor-MDE Specification, section 13). A metal fix can be asked for on
+these spares as on those of release 1.2. The ports, pins, outline, pin
+order, reserved tracks and floorplan rules are those of release 1.3, so
+the chip's floorplan needs no change. The GDS, LEF, Liberty views,
+netlists and SPEF of both levels are new, and the chip must take every
+view of section 8 from the hand-off of release 1.4.
+
+The register map, the ID (0x4D44_4502), the records and the protocol are
+those of release 1.3. Two repairs change what the ports show, each in a
+fault case only:
+
+* A first beat whose sequence bit closes the open CTU of its stream (a
+  missing ``last`` flag) closes that CTU at once, with the sequence error
+  flag of its stream, so the CTU is decided without waiting for the next
+  CTU's source. Only the new candidate's first beat waits for its own
+  conditions (Johor-MDE Interface, sections 4.2 and 4.4).
+* Both sides of the register port's handshake act on one synchronized
+  copy of ``rst_reg_n``, so a short pulse of ``rst_reg_n`` during an
+  access resets both sides together (Johor-MDE Interface, section 8). In
+  release 1.3 a pulse across one or two ``clk_reg`` edges could make the
+  next access be acknowledged without being performed.
+
+Outside these two cases the block behaves at its ports as release 1.3
+does. ``scan_en`` must meet its requirement in section 5, and the SDC
+files of the hand-off hold the port budgets given there.
+
+The figures of release 1.4 are compared below with those of release 1.3.
+
++------------------------------+-----------------------+---------------------------------------+
+| figure                       | release 1.3           | release 1.4                           |
++==============================+=======================+=======================================+
+| layout                       | metal-only fix on the | new layout of both levels             |
+|                              | top of release 1.2    |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| setup at SS, hold at FF,     | +15.3 ps, +8.9 ps     | +9.9 ps, +5.8 ps (r064)               |
+| partition                    | (r058)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| setup at SS, hold at FF, top | +13.8 ps, +10.0 ps    | +16.2 ps, +10.2 ps (r064)             |
+|                              | (r058)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| insertion and skew at SS     | 613.9 ps, 71.5 ps     | 613.6 ps, 82.5 ps (r064)              |
+|                              | (r058)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| insertion and skew at FF     | 368.4 ps, 52.1 ps     | 379.1 ps, 51.7 ps (r064)              |
+|                              | (r058)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| power of the block           | 323.8 mW (r058)       | 324.9 mW (r064)                       |
++------------------------------+-----------------------+---------------------------------------+
+| drop, the two levels added   | 1.93% VDD, 2.07% VSS  | 2.12% VDD, 1.83% VSS (r064)           |
+|                              | (r058)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| placed cells, partition      | 51,459 (r058)         | 52,060 (r064)                         |
++------------------------------+-----------------------+---------------------------------------+
+| top's own placed cells       | 37,010 (r058)         | 36,971 (r064)                         |
++------------------------------+-----------------------+---------------------------------------+
+| spare groups and cells,      | 43 groups, 688 cells  | 43 groups, 688 cells (1.34%, r064)    |
+| partition                    | (1.36%, r054)         |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| spare groups and cells, top  | 37 groups, 592 cells  | 38 groups, 608 cells (1.67%, r064),   |
+|                              | (1.63%, r054), 11 of  | none used                             |
+|                              | them used             |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| flops of chains 16, 17 and   | 2,612, 2,577 and 130  | 2,589, 2,589 and 130 (r064)           |
+| 19                           | (r058)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| SLVT share, partition and    | 13.6%, 10.1% (r058)   | 14.8%, 10.0% (r064)                   |
+| top                          |                       |                                       |
++------------------------------+-----------------------+---------------------------------------+

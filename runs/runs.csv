@@ -65,3 +65,13 @@ r055,2026-12-23,62a1fbe,mde_top_metal,final (metal-only ECO of release 1.3 on th
 r057,2026-12-24,79253c0,mde_top_metal,final (empty build; equivalence of the metal netlist decided),13.8,0.0,10.0,0,0,5660.0,37010
 r058a,2026-12-24,5366669,mde_partition_spares,final (clean build of release 1.3; sign-off PASS; own checks PASS),15.3,0.0,8.9,0,0,7589.3,51459
 r058b,2026-12-24,5366669,mde_top_metal,final (clean build of release 1.3; sign-off PASS; own checks PASS),13.8,0.0,10.0,0,0,5660.0,37010
+r063a,2026-12-25,11d7ccd,mde_top,route (folded RTL; stopped at the route gate after global route repair),-109.6,-1771.3,9.8,0,,,
+r063b,2026-12-25,11d7ccd+wt,mde_top,final (route gate raised to 130 ps; experiment),-54.1,-334.8,9.4,0,0,,
+r063c,2026-12-25,11d7ccd+wt,mde_top,final (spacing for long late nets; no ICGx*DC; experiment),13.5,0.0,10.2,0,0,5498.9,35311
+r063d,2026-12-25,7b2c400+wt,mde_partition,route (sequence-change close; stopped at the route gate after global route repair),-34.8,-338.9,3.1,0,,,
+r063e,2026-12-25,c6cb092,mde_partition,final (routed repair; spacing for long late nets),8.4,0.0,1.7,0,0,,
+r063f,2026-12-25,6629088,mde_partition,final (routed repair with port register leaves),10.7,0.0,3.9,0,0,7528.9,51372
+r064a,2026-12-25,5279f51,mde_partition,final (clean build of release 1.4; routed repair; sign-off PASS),10.7,0.0,3.9,0,0,7528.9,51372
+r064b,2026-12-25,5279f51,mde_top,final (clean build of release 1.4; routed repair; sign-off PASS),14.6,0.0,10.2,0,0,5572.7,36363
+r064c,2026-12-25,5279f51,mde_partition_spares,final (clean build of release 1.4; spare groups; sign-off PASS; own checks PASS),10.7,0.0,4.0,0,0,7613.5,52060
+r064d,2026-12-25,5279f51,mde_top_spares,final (clean build of release 1.4; spare groups; sign-off PASS; own checks PASS),14.6,0.0,10.2,0,0,5647.5,36971

@@ -3,51 +3,51 @@ mde_partition,bench_cycles,11584
 mde_partition,bench_cycles_per_candidate,96
 mde_partition,bench_drain_cycles,446
 mde_partition,bench_fill_cycles,1378
-mde_partition,cell_area_um2,7504.68
+mde_partition,cell_area_um2,7528.86
 mde_partition,core_area_um2,18136.4
 mde_partition,die_area_um2,18727.7
 mde_partition,excepted_endpoints,0
 mde_partition,exceptions,1
-mde_partition,hold_slack_ns,0.008838
+mde_partition,hold_slack_ns,0.005398
 mde_partition,period_ns,0.709
-mde_partition,power_mw,67.8091
-mde_partition,setup_slack_ns,0.01536
-mde_partition,synth_cells,42580
+mde_partition,power_mw,68.2126
+mde_partition,setup_slack_ns,0.01078
+mde_partition,synth_cells,42124
 mde_partition,timed_endpoints,31014
-mde_partition,wire_length_um,359986
+mde_partition,wire_length_um,369797
 mde_partition_spares,bench_cycles,11584
 mde_partition_spares,bench_cycles_per_candidate,96
 mde_partition_spares,bench_drain_cycles,446
 mde_partition_spares,bench_fill_cycles,1378
-mde_partition_spares,cell_area_um2,7589.31
+mde_partition_spares,cell_area_um2,7613.5
 mde_partition_spares,core_area_um2,18136.4
 mde_partition_spares,die_area_um2,18727.7
 mde_partition_spares,excepted_endpoints,0
 mde_partition_spares,exceptions,1
-mde_partition_spares,hold_slack_ns,0.008867
+mde_partition_spares,hold_slack_ns,0.0058
 mde_partition_spares,period_ns,0.709
-mde_partition_spares,power_mw,67.8133
-mde_partition_spares,setup_slack_ns,0.015286
-mde_partition_spares,synth_cells,42580
+mde_partition_spares,power_mw,68.2166
+mde_partition_spares,setup_slack_ns,0.009941
+mde_partition_spares,synth_cells,42124
 mde_partition_spares,timed_endpoints,31014
-mde_partition_spares,wire_length_um,361050
+mde_partition_spares,wire_length_um,370862
 mde_top,bench_cycles,11584
 mde_top,bench_cycles_per_candidate,96
 mde_top,bench_drain_cycles,446
 mde_top,bench_fill_cycles,1378
-mde_top,cell_area_um2,5505.06
+mde_top,cell_area_um2,5572.71
 mde_top,core_area_um2,104876
 mde_top,die_area_um2,105879
-mde_top,excepted_endpoints,1472
+mde_top,excepted_endpoints,1608
 mde_top,exceptions,7
-mde_top,hold_slack_ns,0.010086
+mde_top,hold_slack_ns,0.010153
 mde_top,max_delays_ns,0.709
 mde_top,period_ns,0.709
-mde_top,power_mw,323.718
-mde_top,setup_slack_ns,0.01324
-mde_top,synth_cells,19716
-mde_top,timed_endpoints,37230
-mde_top,wire_length_um,389982
+mde_top,power_mw,324.914
+mde_top,setup_slack_ns,0.016283
+mde_top,synth_cells,20053
+mde_top,timed_endpoints,37522
+mde_top,wire_length_um,406548
 mde_top_eco,bench_cycles,11584
 mde_top_eco,bench_cycles_per_candidate,96
 mde_top_eco,bench_drain_cycles,446
@@ -86,16 +86,16 @@ mde_top_spares,bench_cycles,11584
 mde_top_spares,bench_cycles_per_candidate,96
 mde_top_spares,bench_drain_cycles,446
 mde_top_spares,bench_fill_cycles,1378
-mde_top_spares,cell_area_um2,5660
+mde_top_spares,cell_area_um2,5647.5
 mde_top_spares,core_area_um2,104876
 mde_top_spares,die_area_um2,105879
-mde_top_spares,excepted_endpoints,1600
+mde_top_spares,excepted_endpoints,1608
 mde_top_spares,exceptions,7
-mde_top_spares,hold_slack_ns,0.010005
+mde_top_spares,hold_slack_ns,0.010153
 mde_top_spares,max_delays_ns,0.709
 mde_top_spares,period_ns,0.709
-mde_top_spares,power_mw,323.839
-mde_top_spares,setup_slack_ns,0.013731
-mde_top_spares,synth_cells,20662
-mde_top_spares,timed_endpoints,37506
-mde_top_spares,wire_length_um,408180
+mde_top_spares,power_mw,324.932
+mde_top_spares,setup_slack_ns,0.016192
+mde_top_spares,synth_cells,20053
+mde_top_spares,timed_endpoints,37522
+mde_top_spares,wire_length_um,407523
