@@ -1516,7 +1516,13 @@ register port and decision order checks of release 1.3 (tests, section
 4.5). "focus N" names the draw of seed N of the configuration that
 keeps every module but the combiner, the register port and the top out
 of the draw (``signoff/mde_top_metal_focus.toml``, run r061), whose
-survivors on the release 1.3 change are answered there too.
+survivors on the release 1.3 change are answered there too. The default
+draws of release 1.4 (run r064) catch 29 of 30 and 16 of 20 in the
+partition and every mutant at the top. The partition's survivors, 14,
+97, 101, 104 and 105, are the mutations of the rows "partition default"
+of the same numbers, at the same lines or, in the sequencer, nine lines
+further down. No seed draw ran on the release 1.4 RTL, and the answers
+of the other rows concern the RTL of their own release.
 
 +----------------+------------------------------+--------------------------------------------------------+
 | draw, mutant   | mutation                     | answer                                                 |

@@ -56,7 +56,8 @@ The results of every step are listed below.
 | ``make handoff``                     | PASS: layout, abstract (3,114 of 3,114         |
 |                                      | reserved M7 tracks open) and timing views      |
 +--------------------------------------+------------------------------------------------+
-| ``signoff run --release``, spare     | {{RELEASE}}                                    |
+| ``signoff run --release``, spare     | SIGNOFF PASS for both (30 and 31 passed),      |
+|                                      | record compared with runs/signoff.csv          |
 | partition and spare top              |                                                |
 +--------------------------------------+------------------------------------------------+
 
@@ -116,6 +117,9 @@ The figures of release 1.4 are listed below beside those of release 1.3.
 =======================
 
 - DRC judged a fifth of each level's windows, as sign-off does.
+- The manifest of ``make handoff`` names commit b83f7df as dirty,
+  because the build's clone held the renewed ``runs/signoff.csv`` that
+  is committed after it.
 - No seed draw of mutants, and no ``make proofs``, ran on this RTL.
 - The CI rehearsal of ``.ci/run`` (empty HOME, clean clone) ran at
   commit 6629088, beside this build: 55 steps passed, none failed, in
