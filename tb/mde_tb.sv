@@ -274,6 +274,7 @@ module mde_tb;
   bit  watch_source_after_reset;
   int  source_taken_after_reset;
   int  reg_low_samples;
+  bit  reg_reset_fell;
 
   // tables as the testbench knows them
   logic [143:0] shadow_tables;
@@ -1231,6 +1232,45 @@ module mde_tb;
     rq_tail++;
   endfunction
 
+  function automatic void raise_request();
+    int slot;
+    slot = rq_head % MAX_REQUESTS;
+    reg_write = rq_write[slot];
+    reg_addr = rq_addr[slot];
+    reg_wdata = rq_wdata[slot];
+    reg_req = 1'b1;
+    rq_in_reset[slot] = !rst_n && rst_low_samples >= 4;
+    rq_threshold[slot] = -1;
+    if (rq_write[slot] && rq_addr[slot] == REG_ETHRESH) rq_threshold[slot] = open_threshold(rq_wdata[slot]);
+    reg_state = 1;
+    reg_wait = 0;
+    reg_ack_seen = 1'b0;
+    reg_release_wait = reg_release_max > 0 ? next_random(CH_REGISTER) % reg_release_max : 0;
+  endfunction
+
+  // Requester after a pulse that one clk_reg edge sees, run shortly after
+  // that edge. It ends the access in progress and raises the next one at
+  // once, since reg_ack is low from the fall of rst_reg_n. Returns the
+  // request cut before its reg_ack was seen, or -1.
+  function automatic int restart_after_pulse();
+    int slot;
+    int cut;
+    cut = -1;
+    if (reg_state != 0) begin
+      slot = rq_head % MAX_REQUESTS;
+      if (reg_state == 1 && !reg_ack_seen) begin
+        cut = rq_head;
+        if (rq_threshold[slot] >= 0) cut_threshold(rq_threshold[slot]);
+      end
+      rq_head++;
+      rq_done++;
+    end
+    reg_state = 0;
+    reg_req = 1'b0;
+    if (rq_head < rq_tail) raise_request();
+    return cut;
+  endfunction
+
   function automatic void drive_reg();
     int slot;
     if (!rst_reg_n) begin
@@ -1260,20 +1300,7 @@ module mde_tb;
       reg_enqueue(1'b1, REG_STATUS, clear_mask, CHECK_NONE, '0, '0);
     end
     case (reg_state)
-      0: if (rq_head < rq_tail && reg_ack !== 1'b1) begin
-        slot = rq_head % MAX_REQUESTS;
-        reg_write = rq_write[slot];
-        reg_addr = rq_addr[slot];
-        reg_wdata = rq_wdata[slot];
-        reg_req = 1'b1;
-        rq_in_reset[slot] = !rst_n && rst_low_samples >= 4;
-        rq_threshold[slot] = -1;
-        if (rq_write[slot] && rq_addr[slot] == REG_ETHRESH) rq_threshold[slot] = open_threshold(rq_wdata[slot]);
-        reg_state = 1;
-        reg_wait = 0;
-        reg_ack_seen = 1'b0;
-        reg_release_wait = reg_release_max > 0 ? next_random(CH_REGISTER) % reg_release_max : 0;
-      end
+      0: if (rq_head < rq_tail && reg_ack !== 1'b1) raise_request();
       1: if (reg_ack_seen) begin
         if (reg_release_wait > 0) begin
           reg_release_wait--;
@@ -1345,6 +1372,15 @@ module mde_tb;
 
   function automatic void sample_reg();
     check_ack_rise();
+
+    // reg_ack and reg_rdata are low from the fall of rst_reg_n (Interface,
+    // section 8), also where the pulse has ended before this sample
+    if (reg_reset_fell && judging && reg_judging) begin
+      if (reg_ack !== 1'b0) fail("reg_ack not low at the first sample after rst_reg_n fell");
+      if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h at the first sample after rst_reg_n fell", reg_rdata));
+    end
+    reg_reset_fell = 1'b0;
+
     if (!rst_reg_n) begin
       reg_low_samples++;
       // The register port is defined from the third clk_reg edge that sees
@@ -1376,6 +1412,10 @@ module mde_tb;
       end
       1: begin
         if (reg_ack === 1'b1) begin
+          if (!reg_ack_seen && reg_ack_request >= 0 && reg_ack_request != rq_head) begin
+            fail($sformatf("reg_ack of an earlier request taken by the %s to %03h",
+                           reg_write ? "write" : "read", reg_addr));
+          end
           if (!reg_ack_seen) finish_request(rq_head % MAX_REQUESTS, reg_rdata);
           else check_held_rdata();
           reg_ack_seen = 1'b1;
@@ -1404,6 +1444,7 @@ module mde_tb;
   endfunction
 
   always @(posedge reg_ack) reg_ack_rise = $realtime;
+  always @(negedge rst_reg_n) reg_reset_fell = 1'b1;
 
   initial begin : clock_register
     clk_reg = 1'b0;
@@ -2584,6 +2625,123 @@ module mde_tb;
              cuts_acknowledged, stale_acks, next_delayed);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Accesses cut by pulses that one clk_reg edge sees
+  // --------------------------------------------------------------------------
+
+  int edge_cuts;
+  int edge_writes_kept;
+  int edge_writes_dropped;
+
+  // An access raised 2 ns after clk_reg edge 0 is cut by an rst_reg_n pulse
+  // that falls 1 ns before edge phase and rises 1 ps after it. The requester
+  // raises the next access 0.65 ns after that edge, ahead of its usual drive
+  // point, so that the port sees reg_req high at both edges. The next access
+  // is a write of LAMBDA and its read-back, or a read of ID followed by a
+  // read of LAMBDA. The cut access is a write or read of LAMBDA as well, so
+  // a cut write carried out late would show in the read-back.
+  task automatic cut_at_edge(bit cut_write, int phase, bit next_write);
+    int index;
+    int next;
+    int cut;
+    int lambda_read;
+    int errors;
+    logic [15:0] cut_lambda;
+    logic [15:0] lambda;
+    logic [31:0] data;
+    errors = error_count;
+    cut_lambda = 16'(next_random(CH_REGISTER));
+    if (cut_lambda == shadow_tables[15:0]) cut_lambda = ~cut_lambda;
+    lambda = 16'(next_random(CH_REGISTER));
+    while (lambda == shadow_tables[15:0] || lambda == cut_lambda) lambda++;
+
+    @(posedge clk_reg);
+    index = rq_tail;
+    if (cut_write) reg_enqueue(1'b1, REG_LAMBDA, {16'hFFFF, cut_lambda}, CHECK_NONE, '0, '0);
+    else reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, shadow_tables[15:0]}, '0);
+    #3ns;
+    if (!(reg_req === 1'b1 && rq_head == index)) fail("cut access not raised after its clk_reg edge");
+    if (phase > 1) begin
+      repeat (phase - 1) @(posedge clk_reg);
+      #9ns;
+    end else begin
+      #6ns;
+    end
+
+    // pulse over one edge
+    rst_reg_n = 1'b0;
+    next = rq_tail;
+    if (next_write) reg_enqueue(1'b1, REG_LAMBDA, {16'hFFFF, lambda}, CHECK_NONE, '0, '0);
+    else reg_enqueue(1'b0, REG_ID, '0, CHECK_EQUAL, ID_VALUE, '0);
+    @(posedge clk_reg);
+    #1ps;
+    rst_reg_n = 1'b1;
+
+    // next access in the same cycle
+    #649ps;
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+      fail($sformatf("reg_ack %b reg_rdata %h at the raise of the access after the pulse", reg_ack, reg_rdata));
+    end
+    cut = restart_after_pulse();
+    if (!(reg_req === 1'b1 && rq_head == next)) fail("access after the rst_reg_n pulse not raised in its cycle");
+    if (cut >= 0) edge_cuts++;
+
+    // LAMBDA read-back. A cut write that the requester saw acknowledged
+    // before the pulse is in the table registers.
+    lambda_read = rq_tail;
+    if (next_write) begin
+      reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, lambda}, '0);
+    end else if (!cut_write) begin
+      lambda = shadow_tables[15:0];
+      reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, lambda}, '0);
+    end else if (cut < 0) begin
+      lambda = cut_lambda;
+      reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, lambda}, '0);
+    end else begin
+      reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EITHER, {16'h0, shadow_tables[15:0]}, {16'h0, cut_lambda});
+    end
+    reg_wait_idle();
+    repeat (2) @(posedge clk_reg);
+    #9ns;
+    if (reg_req !== 1'b0 || reg_ack !== 1'b0 || reg_rdata !== 32'h0 || rq_head != rq_tail) begin
+      fail("register handshake not at rest after the accesses behind a pulse");
+    end
+
+    data = rq_result[lambda_read % MAX_REQUESTS];
+    if (cut_write && !next_write && cut >= 0) begin
+      lambda = data[15:0];
+      if (lambda == cut_lambda) edge_writes_kept++;
+      else edge_writes_dropped++;
+    end
+    shadow_tables[15:0] = lambda;
+    if (error_count > errors) begin
+      $display("  in the %0s cut at edge %0d by a pulse that edge alone sees, with a %0s behind it",
+               cut_write ? "write" : "read", phase, next_write ? "write" : "read");
+    end
+  endtask
+
+  // Every phase of a write and of a read, as in cut_every_phase, each
+  // followed once by a write and once by a read
+  task automatic cut_every_edge();
+    int span;
+    sweeping = 1'b1;
+    edge_cuts = 0;
+    edge_writes_kept = 0;
+    edge_writes_dropped = 0;
+    measure_access(span);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int phase = 1; phase <= span + 2; phase++) begin
+        for (int next_write = 0; next_write < 2; next_write++) begin
+          cut_at_edge(kind == 0, phase, next_write == 1);
+        end
+      end
+    end
+    last_transfer_cycle = cycle;
+    sweeping = 1'b0;
+    $display("note: %0d accesses cut at edges 1 to %0d of a %0d-edge access by pulses one edge sees, next access raised in the same cycle; %0d cut before reg_ack, cut writes took effect %0d times, dropped %0d",
+             2 * 2 * (span + 2), span + 2, span, edge_cuts, edge_writes_kept, edge_writes_dropped);
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] junk;
     logic [31:0] value;
@@ -2687,6 +2845,7 @@ module mde_tb;
     check_counters();
     reg_expect(REG_ETHRESH, threshold_now);
     cut_every_phase();
+    cut_every_edge();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3297,6 +3456,7 @@ module mde_tb;
     watch_source_after_reset = 1'b0;
     source_taken_after_reset = 0;
     reg_low_samples = 0;
+    reg_reset_fell = 1'b0;
     shadow_tables = POWER_ON_TABLES;
     committed_tables = POWER_ON_TABLES;
     table_hold_from = MAX_CTUS;
