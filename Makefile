@@ -47,7 +47,11 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # SDFH, so layout bars the plain flops instead.
 DONT_USE_COMMON := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* FAx1_* \
                    *x1p*_ASAP7* *xp*_ASAP7*
-DONT_USE        := $(DONT_USE_COMMON) SDF*
+
+# The top's register pin reset synchronizer is written with an asynchronous
+# clear, which only DFFASRHQN offers, so synthesis of the top may use it.
+SYNTH_ALLOWED_mde_top := DFFASRHQN*
+DONT_USE        := $(filter-out $(SYNTH_ALLOWED_$(LEVEL)),$(DONT_USE_COMMON)) SDF*
 
 # The top bars the duty-cycle clock gates. Their enable setup is about
 # 86 ps at SS against 46 ps for the plain ones, and repair chose them for
@@ -803,14 +807,14 @@ spare-checks:
 # that a changed flow script never re-routes a level between sign-off and
 # hand-off. The copies follow a content stamp of those outputs. Earlier
 # releases are handed off from the commits that the README names.
-RELEASE         ?= 1.4
+RELEASE         ?= 1.5
 HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
-TOP_BUILD_1.4   := $(SPARE_BUILD)/mde_top
-TOP_MAKE_1.4    := $(MAKE) spare-top
-PARTITION_BUILD_1.4 := $(SPARE_BUILD)/mde_partition
-PARTITION_MAKE_1.4  := $(MAKE) spare-partition
+TOP_BUILD_1.5   := $(SPARE_BUILD)/mde_top
+TOP_MAKE_1.5    := $(MAKE) spare-top
+PARTITION_BUILD_1.5 := $(SPARE_BUILD)/mde_partition
+PARTITION_MAKE_1.5  := $(MAKE) spare-partition
 TOP_BUILD       := $(TOP_BUILD_$(RELEASE))
 PARTITION_BUILD := $(PARTITION_BUILD_$(RELEASE))
 

@@ -18,6 +18,7 @@
     "rtl/mde_partition.sv",
     "rtl/mde_sync.sv",
     "rtl/mde_reset_sync.sv",
+    "rtl/mde_async_reset_sync.sv",
     "rtl/mde_register_host.sv",
     "rtl/mde_register_port.sv",
     "rtl/mde_source_ingest.sv",

@@ -43,8 +43,12 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
-puts "scan swap: $swapped flops swapped, $plain plain flops left"
+# Flops with an asynchronous clear have no scan twin and stay as they are.
+# The floorplan check holds their number to the level's reset synchronizers.
+set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+set cleared [llength [lsearch -all -regexp $masters {^DFFASRHQN}]]
+set plain [expr {[llength [lsearch -all -regexp $masters {^DFF}]] - $cleared}]
+puts "scan swap: $swapped flops swapped, $cleared flops with an asynchronous clear kept, $plain plain flops left"
 if {$plain > 0} {
     error "$plain flops have no scan twin"
 }

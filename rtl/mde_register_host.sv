@@ -5,6 +5,7 @@
 module mde_register_host (
   input  logic        clk_reg,
   input  logic        reset_n,
+  input  logic        pin_reset_n,
 
   // Register port pins
   input  logic        reg_req,
@@ -85,13 +86,13 @@ module mde_register_host (
   end
 
   // Acknowledge and read data pins
-  // These are gated with the synchronized reset rather than taken straight
-  // from the flops. An access that completes on the edge at which the reset
-  // leaves the synchronizer would otherwise show its acknowledge for one
-  // cycle after a short rst_reg_n pulse, where the requester takes it for
-  // the acknowledge of its next request.
-  assign reg_ack = acknowledge && reset_n;
-  assign reg_rdata = reset_n ? read_data : 32'd0;
+  // These are gated with both resets rather than taken straight from the
+  // flops. The pin reset clears them from the fall of rst_reg_n, before the
+  // synchronized reset acts, and the synchronized reset holds them low until
+  // the flops behind them are cleared. An acknowledge that completes on an
+  // edge inside the reset is never shown after it.
+  assign reg_ack = acknowledge && reset_n && pin_reset_n;
+  assign reg_rdata = (reset_n && pin_reset_n) ? read_data : 32'd0;
 
   // Request hold registers
   // These are left out of the reset on purpose. A write that the engine has

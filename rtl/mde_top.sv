@@ -60,6 +60,7 @@ module mde_top (
   logic host_reset_n;
   logic host_port_reset_n;
   logic handshake_reset_n;
+  logic host_pin_reset_n;
 
   mde_reset_sync u_reset_sync (
     .clk           (clk),
@@ -103,6 +104,18 @@ module mde_top (
     .reset_n       (handshake_reset_n)
   );
 
+  // Register pin reset
+  // The acknowledge and read data pins are cleared by the fall of rst_reg_n
+  // itself. A synchronized reset acts only from the second clk_reg edge
+  // that sees the pin low, and an access that completes on the first one
+  // would otherwise show its acknowledge to a request raised after a pulse
+  // that only that edge sees.
+  mde_async_reset_sync u_host_pin_reset_sync (
+    .clk           (clk_reg),
+    .async_reset_n (rst_reg_n),
+    .reset_n       (host_pin_reset_n)
+  );
+
   // ==========================================================================
   // Register port
   // ==========================================================================
@@ -122,6 +135,7 @@ module mde_top (
   mde_register_host u_register_host (
     .clk_reg      (clk_reg),
     .reset_n      (host_port_reset_n),
+    .pin_reset_n  (host_pin_reset_n),
     .reg_req      (reg_req),
     .reg_ack      (reg_ack),
     .reg_write    (reg_write),

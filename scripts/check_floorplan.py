@@ -38,6 +38,11 @@ TIE_CELL = re.compile(r"^TIE")
 SPARE_PREFIX = "spare_"
 SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+# Flops with an asynchronous clear have no scan twin. Only the top's pin
+# reset synchronizer may hold them (Specification, section 8.1).
+CLEARED_FLOP = re.compile(r"^DFFASRHQN")
+CLEARED_FLOP_OWNER = {"partition": None, "top": "u_host_pin_reset_sync."}
+CLEARED_FLOP_COUNT = {"partition": 0, "top": 2}
 
 # First match wins. Partition edges are in its own coordinates.
 PARTITION_EDGES = [
@@ -469,6 +474,8 @@ def check_scan(design, level, rules):
                    key=lambda name: int(re.sub(r"\D", "", name) or 0))
     scan_flops = [c for c in design.components.values() if SCAN_FLOP.search(c.master)]
     plain_flops = [c for c in design.components.values() if PLAIN_FLOP.search(c.master)]
+    cleared_flops = [c for c in plain_flops if CLEARED_FLOP.search(c.master)]
+    plain_flops = [c for c in plain_flops if not CLEARED_FLOP.search(c.master)]
     chains = []
     for port in ports:
         chain, end = tracer.trace(port)
@@ -515,6 +522,16 @@ def check_scan(design, level, rules):
         result.breach(f"{len(missing)} scan flops on no chain, e.g. {missing[0]}")
     if plain_flops:
         result.breach(f"{len(plain_flops)} flops without scan, e.g. {plain_flops[0].name}")
+    owner = CLEARED_FLOP_OWNER[level]
+    stray = [c.name for c in cleared_flops if not (owner and c.name.replace("\\", "").startswith(owner))]
+    if stray:
+        result.breach(f"{len(stray)} flops with an asynchronous clear outside the pin reset "
+                      f"synchronizer, e.g. {stray[0]}")
+    if len(cleared_flops) > CLEARED_FLOP_COUNT[level]:
+        result.breach(f"{len(cleared_flops)} flops with an asynchronous clear, "
+                      f"{CLEARED_FLOP_COUNT[level]} stated")
+    if cleared_flops:
+        result.notes.append(f"{len(cleared_flops)} flops with an asynchronous clear off the chains")
     result.notes.append(f"{len(chains)} chains, {len(on_chain)} flops on them")
     if spares:
         result.notes.append(f"{len(spares)} spare flops off the chains, their D, SI, SE and "

@@ -187,6 +187,8 @@ expect "floorplan top corridor cell" 1 "F-pins PASS F-keepout FAIL" -- \
     floorplan "${top[@]}" --def "$cases/fp_top_corridor_cell.def"
 expect "floorplan top mixed chain" 1 "F-keepout PASS F-scan FAIL" -- \
     floorplan "${top[@]}" --def "$cases/fp_top_mixed.def"
+expect "floorplan top cleared flop" 1 "F-keepout PASS F-scan FAIL" -- \
+    floorplan "${top[@]}" --def "$cases/fp_top_cleared.def"
 
 fi  # fixed
 

@@ -127,9 +127,10 @@ reason = "rst_n is asynchronous at the pin and synchronized into clk (Johor-MDE 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_reg_n"]
-to     = ["u_host_reset_sync.meta_n", "u_register_reset_sync.meta_n"]
+to     = ["u_host_reset_sync.meta_n", "u_register_reset_sync.meta_n", "u_host_pin_reset_sync.meta_n",
+          "u_host_pin_reset_sync.reset_n"]
 modes  = ["func"]
-reason = "rst_reg_n is synchronized into clk_reg for the host side, and into clk to detect both resets together"
+reason = "rst_reg_n is synchronized into clk_reg for the host side, and into clk to detect both resets together; it clears u_host_pin_reset_sync directly, whose release leaves through both of its flops (Johor-MDE Specification, section 7.4)"
 
 [[crossing]]
 scheme = "reset"
@@ -171,10 +172,10 @@ reason = "spare groups (Johor-MDE Specification, section 13): new cells in free 
 # Goals of the spare stage
 # ------------------------------------------------------------------------------
 
-# At most 2% of the 36,363 placed standard cells of the top, taps left out (run r064)
+# At most 2% of the 37,132 placed standard cells of the top, taps left out (run r065)
 [[goal]]
 figure = "cells_added"
-max    = 727
+max    = 742
 
 [[goal]]
 figure = "cells_moved"

@@ -112,7 +112,7 @@ ROW ROW_103 asap7sc7p5t 540 28350 FS DO 2750 BY 1 STEP 54 0 ;
 ROW ROW_104 asap7sc7p5t 540 28620 N DO 2750 BY 1 STEP 54 0 ;
 ROW ROW_105 asap7sc7p5t 540 28890 FS DO 2750 BY 1 STEP 54 0 ;
 ROW ROW_106 asap7sc7p5t 540 29160 N DO 2750 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 14 ;
     - u_partition_0 mde_partition + FIXED ( 4000 1000 ) FN ;
     - u_partition_1 mde_partition + FIXED ( 34000 1000 ) FN ;
     - u_partition_2 mde_partition + FIXED ( 98000 1000 ) N ;
@@ -125,6 +125,8 @@ COMPONENTS 12 ;
     - u_top_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 81972 2160 ) N ;
     - u_top_flop2 SDFHx1_ASAP7_75t_R + PLACED ( 83970 2160 ) N ;
     - u_reg_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 85968 2160 ) N ;
+    - u_host_pin_reset_sync.meta_n DFFASRHQNx1_ASAP7_75t_R + PLACED ( 89964 2160 ) N ;
+    - u_host_pin_reset_sync.reset_n DFFASRHQNx1_ASAP7_75t_R + PLACED ( 91962 2160 ) N ;
 END COMPONENTS
 PINS 53 ;
     - src_valid + NET src_valid + DIRECTION INPUT + USE SIGNAL

@@ -93,7 +93,7 @@ ROW ROW_84 asap7sc7p5t 540 23220 N DO 2750 BY 1 STEP 54 0 ;
 ROW ROW_85 asap7sc7p5t 540 23490 FS DO 2750 BY 1 STEP 54 0 ;
 ROW ROW_86 asap7sc7p5t 540 23760 N DO 2750 BY 1 STEP 54 0 ;
 ROW ROW_87 asap7sc7p5t 540 24030 FS DO 2750 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 14 ;
     - u_partition_0 mde_partition + FIXED ( 0 1000 ) FN ;
     - u_partition_1 mde_partition + FIXED ( 34000 1000 ) FN ;
     - u_partition_2 mde_partition + FIXED ( 98000 1000 ) N ;
@@ -106,6 +106,8 @@ COMPONENTS 12 ;
     - u_top_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 81972 2160 ) N ;
     - u_top_flop2 SDFHx1_ASAP7_75t_R + PLACED ( 83970 2160 ) N ;
     - u_reg_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 85968 2160 ) N ;
+    - u_host_pin_reset_sync.meta_n DFFASRHQNx1_ASAP7_75t_R + PLACED ( 89964 2160 ) N ;
+    - u_host_pin_reset_sync.reset_n DFFASRHQNx1_ASAP7_75t_R + PLACED ( 91962 2160 ) N ;
 END COMPONENTS
 PINS 53 ;
     - src_valid + NET src_valid + DIRECTION INPUT + USE SIGNAL

@@ -12,6 +12,7 @@ BUF = "BUFx2_ASAP7_75t_R"
 INV = "INVx1_ASAP7_75t_R"
 AND = "AND2x2_ASAP7_75t_R"
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
+CLEARED_FLOP = "DFFASRHQNx1_ASAP7_75t_R"
 TAP = "TAPCELL_ASAP7_75t_R"
 WIDTH = {BUF: 270, INV: 162, AND: 324, SCAN_FLOP: 1350, TAP: 108}
 SITE = 54
@@ -440,7 +441,8 @@ def partition_floorplan(comment, flops=181, cand_edge="south", ram0=("N", 6000),
 
 def top_floorplan(comment, die_height=25000, partition_x=(4000, 34000, 98000, 128000),
                   partition_y=1000, orients=("FN", "FN", "N", "N"), cand1_x=44000,
-                  clk_x=75000, corridor_cell=BUF, mixed_chain=False):
+                  clk_x=75000, corridor_cell=BUF, mixed_chain=False,
+                  cleared_flops=("u_host_pin_reset_sync.meta_n", "u_host_pin_reset_sync.reset_n")):
     layout = Layout("mde_top", (0, 0, 150000, die_height), comment)
     layout.add_rows(540, 540, 2750, (die_height - 1080) // ROW)
 
@@ -456,6 +458,8 @@ def top_floorplan(comment, die_height=25000, partition_x=(4000, 34000, 98000, 12
     flops = ["u_top_flop0", "u_top_flop1", "u_top_flop2", "u_reg_flop0"]
     for index, name in enumerate(flops):
         layout.place(name, SCAN_FLOP, on_site(80000 + 2000 * index), 2160)
+    for index, name in enumerate(cleared_flops):
+        layout.place(name, CLEARED_FLOP, on_site(90000 + 2000 * index), 2160)
 
     edge_pin(layout, "src_valid", "INPUT", "south", 80000)
     edge_pin(layout, "cand0_valid", "INPUT", "south", 14000)
@@ -531,6 +535,8 @@ def floorplan_cases():
         "fp_top_clock": dict(comment="clk 15 um from the north edge centre", clk_x=60000),
         "fp_top_corridor_cell": dict(comment="AND gate in the north corridor", corridor_cell=AND),
         "fp_top_mixed": dict(comment="one chain mixing clk and clk_reg flops", mixed_chain=True),
+        "fp_top_cleared": dict(comment="a flop with an asynchronous clear outside the pin reset synchronizer",
+                               cleared_flops=("u_host_pin_reset_sync.meta_n", "u_register_host.acknowledge")),
     }
     for name, options in cases.items():
         options["comment"] = f"{made}: {options['comment']}"
