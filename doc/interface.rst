@@ -519,14 +519,17 @@ ends. Transfers that complete in those cycles are discarded. After
 access offered in the first cycle after a reset ends is taken as soon as
 its ready is high.
 
-``reg_ack`` and ``reg_rdata`` are low from the second rising edge of
-``clk_reg`` after ``rst_reg_n`` falls, or the third where the fall meets
-the setup time of the first, until the first access after the reset is
-acknowledged. A pulse of ``rst_reg_n`` that is low at one rising edge of
-``clk_reg`` is a full reset of the register port, and an access offered
-in the first ``clk_reg`` cycle after it ends is performed once and then
-acknowledged. A pulse that no rising edge of ``clk_reg`` sees leaves the
-register port as it stands.
+``reg_ack`` and ``reg_rdata`` are low from the fall of ``rst_reg_n``
+until the first access after the reset is acknowledged. A pulse of
+``rst_reg_n`` that is low at one rising edge of ``clk_reg`` is a full
+reset of the register port. An access offered in the first ``clk_reg``
+cycle after it ends, the cycle in which ``rst_reg_n`` rises included, is
+performed once and then acknowledged, and no access that the pulse cut
+is acknowledged after it. A pulse that no rising edge of ``clk_reg`` sees
+leaves the register port as it stands, except that ``reg_ack`` and
+``reg_rdata`` are low from its fall until the second rising edge of
+``clk_reg`` after it ends. A pulse of ``rst_reg_n`` must be at least
+100 ps wide.
 
 With both resets held for at least 4 cycles of each clock, no valid, ready
 or acknowledge output is unknown afterwards, and ``reg_rdata`` is known.

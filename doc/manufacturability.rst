@@ -226,7 +226,9 @@ The items are listed below.
 |              |           | top flops on ``clk_reg``; no chain mixes clock   |
 |              |           | domains; every flop is a scan flop on a chain,   |
 |              |           | but for ``spare_*`` flops whose D, SI, SE and    |
-|              |           | CLK are on tie cells and whose QN is open        |
+|              |           | CLK are on tie cells and whose QN is open, and   |
+|              |           | for at most two DFFASRHQN flops, at the top      |
+|              |           | only, in ``u_host_pin_reset_sync``               |
 +--------------+-----------+--------------------------------------------------+
 
 Chains are traced through the netlist from each ``scan_in`` port over

@@ -751,6 +751,16 @@ or need that called for it. None changes the outline.
 |         | sign-off's crossing list names            | no request after a write   |
 |         | ``u_handshake_reset_sync``.               | cut at edge 4 (11.2).      |
 +---------+-------------------------------------------+----------------------------+
+| 5a007cf | Release 1.5, top: ``reg_ack`` and         | Without it, an access cut  |
+|         | ``reg_rdata`` are also gated with         | at the one edge that sees  |
+|         | ``u_host_pin_reset_sync``, which          | a pulse of ``rst_reg_n``   |
+|         | ``rst_reg_n`` clears directly (7.4, 8.1,  | shows its acknowledge in   |
+|         | 10.2). The change is in ``mde_top.sv``,   | the next cycle, where a    |
+|         | ``mde_register_host.sv`` and the new      | request raised then takes  |
+|         | ``mde_async_reset_sync.sv``.              | it and is never performed. |
+|         |                                           | The reset_reg run fails at |
+|         |                                           | edges 5 to 8 (11.2).       |
++---------+-------------------------------------------+----------------------------+
 
 7. Clocks and resets
 ====================
@@ -858,8 +868,10 @@ sets their power-on values (Johor-MDE Interface, section 8).
 logic through two-flop synchronizers, ``mde_reset_sync``, whose flops
 have no reset, so both the assertion and the release reach the logic
 synchronously. Inside the engine every reset is synchronous, because no
-ASAP7 scan flop has an asynchronous reset. The synchronizers are listed
-below.
+ASAP7 scan flop has an asynchronous reset. The one exception is
+``u_host_pin_reset_sync``, an ``mde_async_reset_sync`` whose two flops
+``rst_reg_n`` clears directly and which gates only the ``reg_ack`` and
+``reg_rdata`` pins. The synchronizers are listed below.
 
 +------------------+-------------+----------------------------+--------------------------------+
 | input            | clock       | synchronizer               | resets                         |
@@ -872,6 +884,9 @@ below.
 | ``rst_reg_n``    | ``clk_reg`` | ``u_host_reset_sync``,     | the clk_reg side of the        |
 |                  |             | then the register          | register handshake, and        |
 |                  |             | ``host_reset_n``           | ``reg_ack`` and ``reg_rdata``  |
++------------------+-------------+----------------------------+--------------------------------+
+| ``rst_reg_n``    | ``clk_reg`` | ``u_host_pin_reset_sync``, | ``reg_ack`` and ``reg_rdata``, |
+|                  |             | cleared by the pin         | from the fall of the pin       |
 +------------------+-------------+----------------------------+--------------------------------+
 | ``host_reset_n`` | ``clk``     | ``u_handshake_reset_sync`` | the clk side of the register   |
 |                  |             |                            | handshake (``u_req_sync``,     |
@@ -913,33 +928,43 @@ the clk side of the handshake, so both sides follow one ``clk_reg``
 sample of ``rst_reg_n``. The clk side is released at least a whole
 ``clk_reg`` cycle after the clk_reg side has dropped its request, and
 never while a request cut by the reset is still up. ``reg_ack`` and
-``reg_rdata`` are gated with the clk_reg side's reset (10.2). The cycles
-after ``rst_reg_n`` falls are counted below in rising edges of
-``clk_reg``.
+``reg_rdata`` are gated with the clk_reg side's reset and with
+``u_host_pin_reset_sync`` (10.2). The fall of ``rst_reg_n`` clears
+``u_host_pin_reset_sync`` at once, so both pins are low by the
+requester's sample at the edge after the first that sees it. The cycles after ``rst_reg_n`` falls are counted
+below in rising edges of ``clk_reg``.
 
 +------+-----------------------------------------------------------+
 | edge | effect                                                    |
 +======+===========================================================+
+| fall | ``reg_ack`` and ``reg_rdata`` low                         |
++------+-----------------------------------------------------------+
 | 1    | first synchronizer stage takes the reset                  |
 +------+-----------------------------------------------------------+
-| 2    | synchronized reset asserted, ``reg_ack`` and              |
-|      | ``reg_rdata`` low                                         |
+| 2    | synchronized reset asserted                               |
 +------+-----------------------------------------------------------+
 | 3    | clk_reg side of the handshake cleared, ``host_reset_n``   |
 |      | low                                                       |
 +------+-----------------------------------------------------------+
 
-Where the fall meets the setup window of edge 1, each step comes one
-edge later, so ``reg_ack`` and ``reg_rdata`` are low from the second or
-the third rising edge of ``clk_reg`` after ``rst_reg_n`` falls. They
-stay low until the first access after the reset is acknowledged. The
+Where the fall misses the setup window of edge 1, each step from edge 1
+comes one edge later. ``reg_ack`` and ``reg_rdata`` stay low until the
+first access after the reset is acknowledged. ``u_host_pin_reset_sync``
+is released at the second rising edge of ``clk_reg`` after ``rst_reg_n``
+rises, and by then the synchronized reset holds both pins low until the
+flops behind them are cleared. An access that completes at edge 1 is
+therefore never acknowledged, even where the pulse ends just after that
+edge and the requester raises its next request in the same cycle. The
 clk side of the handshake is cleared at the third rising edge of ``clk``
 after edge 3, or the fourth, which in functional mode lies within the
 same ``clk_reg`` cycle. A pulse of ``rst_reg_n`` that is low at one
 rising edge of ``clk_reg`` is a full reset of the register port. A pulse
 that no rising edge of ``clk_reg`` sees leaves the register port as it
-is. Alone it resets nothing, and with ``rst_n`` it resets the table
-registers where both pins are low at one rising edge of ``clk``.
+is, except that ``reg_ack`` and ``reg_rdata`` are low until the second
+rising edge of ``clk_reg`` after it ends. Alone it resets nothing, and
+with ``rst_n`` it resets the table registers where both pins are low at
+one rising edge of ``clk``. The clear needs a pulse of about 40 ps at
+SS, so the Johor-MDE Interface, section 8, asks for 100 ps.
 
 7.5 Clock-domain crossings
 --------------------------
@@ -952,7 +977,9 @@ cross without synchronizers. The reset of the handshake crosses as well.
 ``host_reset_n``, the clk_reg side's registered sample of ``rst_reg_n``,
 enters ``clk`` through ``u_handshake_reset_sync`` and resets the clk side
 (7.4), so that both sides follow one sample of the pin. The reset pins
-are the only other asynchronous inputs.
+are the only other asynchronous inputs. ``rst_reg_n`` also clears
+``u_host_pin_reset_sync`` directly, whose release passes through both
+of its flops.
 
 8. Scan and test
 ================
@@ -960,12 +987,17 @@ are the only other asynchronous inputs.
 8.1 Scan flops
 --------------
 
-Every flop is a scan flop. Synthesis maps registers to DFFHQN, and the
-floorplan stage replaces each with the SDFH of the same drive and
-threshold flavour, with SE on ``scan_en``. SDFH has a QN output only, so
-each flop inverts and every chain inverts once per flop. Resets are
-synchronous throughout, because no ASAP7 scan flop has an asynchronous
-reset. The chains are stitched in the layout flow by placement location,
+Every flop but two is a scan flop. Synthesis maps registers to DFFHQN,
+and the floorplan stage replaces each with the SDFH of the same drive
+and threshold flavour, with SE on ``scan_en``. SDFH has a QN output only,
+so each flop inverts and every chain inverts once per flop. Resets are
+synchronous elsewhere, because no ASAP7 scan flop has an asynchronous
+reset. The two exceptions are the flops of ``u_host_pin_reset_sync``
+(7.4), which ``rst_reg_n`` clears directly. They are DFFASRHQN cells on
+no chain. The first takes the constant 1 and the second the first, so
+a test controls them from ``rst_reg_n`` and observes them at
+``reg_ack`` and ``reg_rdata``. The floorplan check allows no other
+flop without scan. The chains are stitched in the layout flow by placement location,
 and every scan input is tied low until then.
 
 From release 1.2 each level also holds spare scan flops (section 13),
@@ -1130,14 +1162,16 @@ The flop figures are rounded from the worst placed path of run r007
 per stage is the design rule, so products wider than 16 x 16 bits take
 two stages. Every top-level port, every partition port and every SRAM
 output is registered, except ``reg_ack`` and ``reg_rdata``. These leave
-their flops through one AND gate with the clk_reg side's reset (7.4),
-which comes from flops on the same clock. Without the gate, an access
-that completes on the edge at which the reset leaves the synchronizer
-would show its acknowledge for one cycle after a short ``rst_reg_n``
+their flops through one AND gate with the clk_reg side's reset and with
+``u_host_pin_reset_sync`` (7.4), both from flops on the same clock.
+Without the gate, an access that completes on an edge that sees a short
+``rst_reg_n`` pulse would show its acknowledge in the cycle after the
 pulse, and the requester would take it for the acknowledge of its next
 request. Their budgets (10.3) leave 5 ns of the ``clk_reg`` period in
 functional mode and 3 ns in shift mode for a flop and one gate, so the
-gate costs no timing.
+gate costs no timing. The path from the ``rst_reg_n`` pin through the
+clear of ``u_host_pin_reset_sync`` has one ``clk_reg`` period, of which
+the output budget is outside (10.5).
 
 10.3 Top-level ports
 --------------------
@@ -1348,6 +1382,14 @@ There are no others.
 | ``rst_n``, ``rst_reg_n`` pins | maximum delay 709 ps, no hold | both enter two-flop         |
 |                               | check                         | synchronizers (7.4)         |
 +-------------------------------+-------------------------------+-----------------------------+
+| ``rst_reg_n`` pin to          | maximum delay of one          | the clear of                |
+| ``reg_ack`` and ``reg_rdata`` | ``clk_reg`` period without    | ``u_host_pin_reset_sync``   |
+|                               | clock latency, with the       | lowers both pins by the     |
+|                               | output budget outside         | requester's sample at the   |
+|                               |                               | edge after a fall that      |
+|                               |                               | meets one edge's setup      |
+|                               |                               | (7.4, 10.2)                 |
++-------------------------------+-------------------------------+-----------------------------+
 
 11. Verification
 ================
@@ -1411,10 +1453,14 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 |              | a read cut at each ``clk_reg`` edge 1 to 11 of the access  |
 |              | by pulses that exactly one and exactly two edges see, each |
 |              | followed by a write or a read in the first cycle after the |
-|              | pulse and by read-backs. ``reg_ack`` must rise only on an  |
-|              | edge that saw ``reg_req`` high and answer every request    |
-|              | once, and a cut write whose acknowledge rose must be in    |
-|              | the registers                                              |
+|              | pulse and by read-backs. Then 44 cuts by pulses that fall  |
+|              | 1 ns before one edge and rise 1 ps after it, each followed |
+|              | by a write of LAMBDA and its read-back, or a read of ID,   |
+|              | raised 0.65 ns after that edge. ``reg_ack`` must rise only |
+|              | on an edge that saw ``reg_req`` high, answer every request |
+|              | once and never a later one, and be low with ``reg_rdata``  |
+|              | at the first sample after ``rst_reg_n`` falls. A cut write |
+|              | whose acknowledge rose must be in the registers            |
 +--------------+------------------------------------------------------------+
 | errors       | missing ``last`` flag, extra share, close tokens, empty    |
 |              | quadrants and CTUs, no winner, saturated cost, ties, a     |
