@@ -1456,10 +1456,13 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 |              | pulse and by read-backs. Then 44 cuts by pulses that fall  |
 |              | 1 ns before one edge and rise 1 ps after it, each followed |
 |              | by a write of LAMBDA and its read-back, or a read of ID,   |
-|              | raised 0.65 ns after that edge. ``reg_ack`` must rise only |
-|              | on an edge that saw ``reg_req`` high, answer every request |
-|              | once and never a later one, and be low with ``reg_rdata``  |
-|              | at the first sample after ``rst_reg_n`` falls. A cut write |
+|              | raised 0.65 ns after that edge. Then pulses that no edge   |
+|              | sees, over a held read of ID and over a write at each edge |
+|              | up to its acknowledge. ``reg_ack`` must rise only on an    |
+|              | edge that saw ``reg_req`` high, answer every request once  |
+|              | and never a later one, and be low with ``reg_rdata`` at    |
+|              | the first sample after ``rst_reg_n`` falls and until the   |
+|              | second edge after a pulse that no edge sees. A cut write   |
 |              | whose acknowledge rose must be in the registers            |
 +--------------+------------------------------------------------------------+
 | errors       | missing ``last`` flag, extra share, close tokens, empty    |

@@ -316,6 +316,15 @@ module mde_tb;
   int stale_ack_samples;
   int stale_acks;
 
+  // A pulse of rst_reg_n that no clk_reg edge sees hides reg_ack and
+  // reg_rdata from its fall to the second clk_reg edge after it, and leaves
+  // the handshake as it was. hidden_until_edge is that edge's number.
+  int reg_fall_edges;
+  int hidden_until_edge;
+
+  // acknowledges the requester has taken
+  int reg_answers;
+
   // A slow requester keeps reg_req high for up to reg_release_max - 1
   // clk_reg cycles after it sees reg_ack (none at 0)
   int reg_release_max;
@@ -1319,6 +1328,7 @@ module mde_tb;
     if (rq_write[slot]) access = $sformatf("write %03h", rq_addr[slot]);
     else access = $sformatf("read %03h", rq_addr[slot]);
     rq_result[slot] = value;
+    reg_answers++;
     if (threshold_cut >= 0) begin
       decide_threshold(slot, value);
     end else if (rq_threshold[slot] >= 0) begin
@@ -1371,6 +1381,7 @@ module mde_tb;
   endfunction
 
   function automatic void sample_reg();
+    bit hidden;
     check_ack_rise();
 
     // reg_ack and reg_rdata are low from the fall of rst_reg_n (Interface,
@@ -1394,6 +1405,10 @@ module mde_tb;
     end
     reg_low_samples = 0;
     if (!judging || !reg_judging) return;
+    hidden = reg_edges < hidden_until_edge;
+    if (hidden && (reg_ack !== 1'b0 || reg_rdata !== 32'h0)) begin
+      fail($sformatf("reg_ack %b reg_rdata %h within two clk_reg edges of a pulse that no edge saw", reg_ack, reg_rdata));
+    end
     if ($isunknown({reg_ack, reg_rdata})) fail("unknown value on reg_ack or reg_rdata");
     if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
     case (reg_state)
@@ -1420,8 +1435,11 @@ module mde_tb;
           else check_held_rdata();
           reg_ack_seen = 1'b1;
         end else if (reg_ack_seen) begin
-          fail($sformatf("reg_ack fell while reg_req is high for the request to %03h", reg_addr));
-          reg_ack_seen = 1'b0;
+          // the acknowledge is only hidden, and shows again after the pulse
+          if (!hidden) begin
+            fail($sformatf("reg_ack fell while reg_req is high for the request to %03h", reg_addr));
+            reg_ack_seen = 1'b0;
+          end
         end else if (++reg_wait > 200) begin
           fail($sformatf("no reg_ack for the request to %03h", reg_addr));
           reg_wait = 0;
@@ -1444,7 +1462,14 @@ module mde_tb;
   endfunction
 
   always @(posedge reg_ack) reg_ack_rise = $realtime;
-  always @(negedge rst_reg_n) reg_reset_fell = 1'b1;
+  always @(negedge rst_reg_n) begin
+    reg_reset_fell = 1'b1;
+    reg_fall_edges = reg_edges;
+  end
+
+  always @(posedge rst_reg_n) begin
+    if (reg_edges == reg_fall_edges) hidden_until_edge = reg_edges + 2;
+  end
 
   initial begin : clock_register
     clk_reg = 1'b0;
@@ -2742,6 +2767,121 @@ module mde_tb;
              2 * 2 * (span + 2), span + 2, span, edge_cuts, edge_writes_kept, edge_writes_dropped);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Pulses that no clk_reg edge sees
+  // --------------------------------------------------------------------------
+
+  // Called 3 ns after a clk_reg edge, once the requester has driven. The
+  // pulse ends 3 ns before its sample.
+  task automatic unseen_pulse();
+    rst_reg_n = 1'b0;
+    #2ns;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // The requester holds reg_req on a read of ID while reg_ack is high. The
+  // pulse hides reg_ack and reg_rdata at the sample of its own cycle and at
+  // the one after the next edge, and the second edge shows them again.
+  task automatic hidden_read_ack();
+    int index;
+    int answers;
+    reg_wait_idle();
+    @(posedge clk_reg);
+    index = rq_tail;
+    answers = reg_answers;
+    reg_enqueue(1'b0, REG_ID, '0, CHECK_EQUAL, ID_VALUE, '0);
+    #3ns;
+    reg_release_wait = 1000;
+    while (!(rq_head == index && reg_ack_seen)) @(posedge clk_reg);
+
+    #3ns;
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+      fail($sformatf("read 004: reg_ack %b reg_rdata %h before the pulse", reg_ack, reg_rdata));
+    end
+    unseen_pulse();
+    #3ns;
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+      fail($sformatf("read 004: reg_ack %b reg_rdata %h at the sample in the pulse", reg_ack, reg_rdata));
+    end
+    @(posedge clk_reg);
+    #8ns;
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+      fail($sformatf("read 004: reg_ack %b reg_rdata %h at the sample after the first edge behind the pulse",
+                     reg_ack, reg_rdata));
+    end
+    @(posedge clk_reg);
+    #8ns;
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+      fail($sformatf("read 004: reg_ack %b reg_rdata %h at the sample after the second edge behind the pulse",
+                     reg_ack, reg_rdata));
+    end
+    if (!(reg_state == 1 && reg_ack_seen && rq_head == index)) fail("read 004 not held through the pulse");
+
+    reg_release_wait = 0;
+    reg_wait_idle();
+    if (reg_answers - answers != 1) fail($sformatf("read 004 answered %0d times", reg_answers - answers));
+  endtask
+
+  // A write of LAMBDA raised 2 ns after clk_reg edge 0 is hit by the pulse
+  // after edge phase. No pulse is given once the requester has seen
+  // reg_ack, because it would then lower reg_req while reg_ack is hidden.
+  task automatic hidden_write(int phase, output bit hit, output bit acknowledged);
+    int index;
+    int answers;
+    int errors;
+    logic [15:0] lambda;
+    errors = error_count;
+    lambda = 16'(next_random(CH_REGISTER));
+    if (lambda == shadow_tables[15:0]) lambda = ~lambda;
+    reg_wait_idle();
+    @(posedge clk_reg);
+    index = rq_tail;
+    answers = reg_answers;
+    reg_enqueue(1'b1, REG_LAMBDA, {16'hFFFF, lambda}, CHECK_NONE, '0, '0);
+    #3ns;
+    if (!(reg_req === 1'b1 && rq_head == index)) fail("write not raised after its clk_reg edge");
+    repeat (phase) @(posedge clk_reg);
+
+    hit = rq_head == index && !reg_ack_seen;
+    #3ns;
+    acknowledged = hit && reg_ack === 1'b1;
+    if (hit) unseen_pulse();
+    reg_wait_idle();
+    if (reg_answers - answers != 1) fail($sformatf("write 000 answered %0d times", reg_answers - answers));
+    if (reg_ack_request != index) fail("reg_ack of the write not raised for it");
+
+    reg_expect(REG_LAMBDA, {16'h0, lambda});
+    shadow_tables[15:0] = lambda;
+    if (error_count > errors) $display("  in the write hit at edge %0d by a pulse that no edge sees", phase);
+  endtask
+
+  // Pulses at every edge of a write, up to the one that raises reg_ack
+  task automatic hide_every_edge();
+    int phase;
+    int writes;
+    bit hit;
+    bit acknowledged;
+    sweeping = 1'b1;
+    hidden_read_ack();
+
+    // The clocks drift, so reg_ack can come an edge earlier than in the
+    // write before. A write seen acknowledged ahead of its pulse is tried
+    // again at the same edge.
+    phase = 1;
+    writes = 0;
+    acknowledged = 1'b0;
+    while (!acknowledged && writes < 16) begin
+      hidden_write(phase, hit, acknowledged);
+      writes++;
+      if (hit) phase++;
+    end
+    if (!acknowledged) fail("no pulse that no edge sees fell while reg_ack of the write was high");
+    last_transfer_cycle = cycle;
+    sweeping = 1'b0;
+    $display("note: pulses that no clk_reg edge sees hid reg_ack of a held read of ID for two samples, and hit a write of LAMBDA at each of edges 1 to %0d (%0d writes), the last with reg_ack high, each checked for a single answer",
+             phase - 1, writes);
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] junk;
     logic [31:0] value;
@@ -2846,6 +2986,7 @@ module mde_tb;
     reg_expect(REG_ETHRESH, threshold_now);
     cut_every_phase();
     cut_every_edge();
+    hide_every_edge();
   endtask
 
   // --------------------------------------------------------------------------
