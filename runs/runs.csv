@@ -75,3 +75,10 @@ r064a,2026-12-25,5279f51,mde_partition,final (clean build of release 1.4; routed
 r064b,2026-12-25,5279f51,mde_top,final (clean build of release 1.4; routed repair; sign-off PASS),14.6,0.0,10.2,0,0,5572.7,36363
 r064c,2026-12-25,5279f51,mde_partition_spares,final (clean build of release 1.4; spare groups; sign-off PASS; own checks PASS),10.7,0.0,4.0,0,0,7613.5,52060
 r064d,2026-12-25,5279f51,mde_top_spares,final (clean build of release 1.4; spare groups; sign-off PASS; own checks PASS),14.6,0.0,10.2,0,0,5647.5,36971
+r065a,2026-12-25,d588276+wt,mde_top,final (pin reset synchronizer; SDC without clear arcs; sign-off crossings and exceptions FAIL),12.3,0.0,10.5,0,0,,
+r065b,2026-12-25,5a007cf,mde_top,final (pin reset synchronizer; clear arcs timed; partial sign-off PASS),14.5,0.0,10.1,0,0,5677.9,37132
+r065c,2026-12-25,5a007cf,mde_top_spares,final (spare groups on the new top; spare checks PASS),14.3,0.0,10.1,0,0,5756.7,37772
+r066a,2026-12-25,b488ef7,mde_partition,final (clean build of release 1.5; routed repair; sign-off PASS),10.7,0.0,3.9,0,0,7528.9,51372
+r066b,2026-12-25,b488ef7,mde_top,final (clean build of release 1.5; routed repair; sign-off PASS at b488ef7 and at 97133f2),14.5,0.0,10.1,0,0,5677.9,37132
+r066c,2026-12-25,b488ef7,mde_partition_spares,final (clean build of release 1.5; spare groups; sign-off PASS; own checks PASS),10.7,0.0,4.0,0,0,7613.5,52060
+r066d,2026-12-25,b488ef7,mde_top_spares,final (clean build of release 1.5; spare groups; sign-off PASS; own checks PASS),14.3,0.0,10.1,0,0,5756.7,37772

@@ -35,19 +35,19 @@ mde_top,bench_cycles,11584
 mde_top,bench_cycles_per_candidate,96
 mde_top,bench_drain_cycles,446
 mde_top,bench_fill_cycles,1378
-mde_top,cell_area_um2,5572.71
+mde_top,cell_area_um2,5677.95
 mde_top,core_area_um2,104876
 mde_top,die_area_um2,105879
-mde_top,excepted_endpoints,1608
-mde_top,exceptions,7
-mde_top,hold_slack_ns,0.010153
-mde_top,max_delays_ns,0.709
+mde_top,excepted_endpoints,1818
+mde_top,exceptions,8
+mde_top,hold_slack_ns,0.010106
+mde_top,max_delays_ns,15.709
 mde_top,period_ns,0.709
-mde_top,power_mw,324.914
-mde_top,setup_slack_ns,0.016283
-mde_top,synth_cells,20053
-mde_top,timed_endpoints,37522
-mde_top,wire_length_um,406548
+mde_top,power_mw,325.075
+mde_top,setup_slack_ns,0.014871
+mde_top,synth_cells,20750
+mde_top,timed_endpoints,37528
+mde_top,wire_length_um,404162
 mde_top_eco,bench_cycles,11584
 mde_top_eco,bench_cycles_per_candidate,96
 mde_top_eco,bench_drain_cycles,446
@@ -86,16 +86,16 @@ mde_top_spares,bench_cycles,11584
 mde_top_spares,bench_cycles_per_candidate,96
 mde_top_spares,bench_drain_cycles,446
 mde_top_spares,bench_fill_cycles,1378
-mde_top_spares,cell_area_um2,5647.5
+mde_top_spares,cell_area_um2,5756.68
 mde_top_spares,core_area_um2,104876
 mde_top_spares,die_area_um2,105879
-mde_top_spares,excepted_endpoints,1608
-mde_top_spares,exceptions,7
-mde_top_spares,hold_slack_ns,0.010153
-mde_top_spares,max_delays_ns,0.709
+mde_top_spares,excepted_endpoints,1818
+mde_top_spares,exceptions,8
+mde_top_spares,hold_slack_ns,0.010106
+mde_top_spares,max_delays_ns,15.709
 mde_top_spares,period_ns,0.709
-mde_top_spares,power_mw,324.932
-mde_top_spares,setup_slack_ns,0.016192
-mde_top_spares,synth_cells,20053
-mde_top_spares,timed_endpoints,37522
-mde_top_spares,wire_length_um,407523
+mde_top_spares,power_mw,325.093
+mde_top_spares,setup_slack_ns,0.014636
+mde_top_spares,synth_cells,20750
+mde_top_spares,timed_endpoints,37528
+mde_top_spares,wire_length_um,405204
