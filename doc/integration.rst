@@ -10,9 +10,8 @@ one hard block, ``mde_top``, with its four partitions inside. The
 accelerator places it once in each of its eight pipes. The block has one
 supply and two clocks, routes M1 to M7, and carries its power on M8 and
 M9. Every figure below names the run that gave it. The runs are listed in
-the project's run table. The release runs of releases 1.0 to 1.3 are
-r046, r051, r054 and r058, and that of release 1.4 is
-r064.
+the project's run table. The release runs of releases 1.0 to 1.4 are
+r046, r051, r054, r058 and r064, and that of release 1.5 is r066.
 
 The outline is given below.
 
@@ -249,12 +248,13 @@ them from the signed-off databases of both levels into
 ``build/handoff/RELEASE``, checks them, and lists each file with its
 size, its SHA-256, the release and the commit it was built from in
 ``MANIFEST``. The commit is marked dirty when the tree held uncommitted
-changes. ``RELEASE`` is 1.4, the only release that this commit builds,
+changes. ``RELEASE`` is 1.5, the only release that this commit builds,
 and its views are those of both levels with the spare cells of section
 14. The views of an earlier release are built by ``make handoff`` at that
 release's own commit: 513a394 for release 1.0, 5043f7a for 1.1, 1102541
-for 1.2 and 5366669 for 1.3. Releases 1.0 and 1.1 share the partition's
-views, and so do releases 1.2 and 1.3.
+for 1.2, 5366669 for 1.3 and b83f7df for 1.4. Releases 1.0 and 1.1 share
+the partition's views, and so do releases 1.2 and 1.3, and releases 1.4
+and 1.5.
 
 +--------------------------------------+----------------------------------------------+
 | file                                 | contents and how it is made                  |
@@ -307,13 +307,18 @@ are given in the Johor-MDE Manufacturability Rules, section 5.
 ``rst_n`` and ``rst_reg_n`` are active low and asynchronous at the pins.
 They are synchronized inside the block, so the chip needs no reset
 synchronizer of its own for them. At power-on both resets must be held
-for at least 4 cycles of each clock. The effect of each reset alone is
-given in the Johor-MDE Interface, section 8.
+for at least 4 cycles of each clock. A pulse of ``rst_reg_n`` must be at
+least 100 ps wide, because its fall clears ``reg_ack`` and ``reg_rdata``
+directly. The effect of each reset alone is given in the Johor-MDE
+Interface, section 8.
 
 The block has 20 scan chains. Chains 0 to 18 shift on ``clk`` and chain
 19 on ``clk_reg``. The chains, their lengths and their inversion are given
 in the Johor-MDE Specification, section 8. ``scan_en`` must be 0 in
-functional operation. Shift runs at 200 MHz with ``scan_en`` at 1.
+functional operation. Shift runs at 200 MHz with ``scan_en`` at 1. From
+release 1.5 the two flops of the register pin reset synchronizer, which
+``rst_reg_n`` clears, are on no chain. A test controls them from
+``rst_reg_n`` and observes them at ``reg_ack`` and ``reg_rdata``.
 
 The register port is a four-phase request and acknowledge handshake on
 ``clk_reg``, given with the register map in the Johor-MDE Interface,
@@ -499,4 +504,53 @@ The figures of release 1.4 are compared below with those of release 1.3.
 +------------------------------+-----------------------+---------------------------------------+
 | SLVT share, partition and    | 13.6%, 10.1% (r058)   | 14.8%, 10.0% (r064)                   |
 | top                          |                       |                                       |
++------------------------------+-----------------------+---------------------------------------+
+
+15. Release 1.5
+===============
+
+Release 1.5 repairs the register port's reset once more. After a pulse
+of ``rst_reg_n`` that only one ``clk_reg`` edge sees, an access cut by the
+pulse could complete at that edge in release 1.4 and show its
+acknowledge in the next cycle, where a request raised in that cycle took
+it and was never performed. The fall of ``rst_reg_n`` now clears
+``reg_ack`` and ``reg_rdata`` directly, so both are low from the fall
+until the first access after the reset is acknowledged (Johor-MDE
+Interface, section 8). The register map, the records and the protocol
+are those of release 1.4.
+
+The partition is that of release 1.4, with the same views. The top is a
+new layout from the changed RTL, with the spare groups added again on
+its routed repair, so its GDS, LEF, Liberty views, netlist and SPEF are
+new. The ports, pins, outline, pin order, reserved tracks and floorplan
+rules are unchanged, so the chip's floorplan needs no change. Chain 19
+keeps its 130 flops. The figures of release 1.5 are compared below with
+those of release 1.4.
+
++------------------------------+-----------------------+---------------------------------------+
+| figure                       | release 1.4           | release 1.5                           |
++==============================+=======================+=======================================+
+| layout                       | new layout of both    | partition of release 1.4, new top     |
+|                              | levels                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| setup at SS, hold at FF, top | +16.2 ps, +10.2 ps    | +14.6 ps, +10.1 ps (r066)             |
+| with spares                  | (r064)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| insertion and skew at SS     | 613.6 ps, 82.5 ps     | 613.2 ps, 83.1 ps (r066)              |
+|                              | (r064)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| insertion and skew at FF     | 379.1 ps, 51.7 ps     | 377.8 ps, 58.9 ps (r066)              |
+|                              | (r064)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| power of the block           | 324.9 mW (r064)       | 325.1 mW (r066)                       |
++------------------------------+-----------------------+---------------------------------------+
+| drop, the two levels added   | 2.12% VDD, 1.83% VSS  | 2.12% VDD, 1.83% VSS (r066)           |
+|                              | (r064)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| top's own placed cells       | 36,971 (r064)         | 37,772 (r066)                         |
++------------------------------+-----------------------+---------------------------------------+
+| spare groups and cells, top  | 38 groups, 608 cells  | 40 groups, 640 cells (1.72%, r066),   |
+|                              | (1.67%, r064)         | none used                             |
++------------------------------+-----------------------+---------------------------------------+
+| SLVT share, top              | 10.0% (r064)          | 12.0% (r066)                          |
 +------------------------------+-----------------------+---------------------------------------+
