@@ -64,7 +64,9 @@ The results of every step are listed below.
 |                                      | top mutants 30 of 30 and 20 of 20              |
 +--------------------------------------+------------------------------------------------+
 | ``.ci/run``, clean clone, empty HOME | 55 steps passed, none failed, in 67 minutes    |
-|                                      | (4,019 s of steps), at commit b488ef7          |
+|                                      | (4,019 s of steps) at commit b488ef7, beside   |
+|                                      | the build, and again in 50 minutes (3,062 s of |
+|                                      | steps) at commit b68cf1e, after the bench case |
 +--------------------------------------+------------------------------------------------+
 
 2. Mutant survivor of the top
@@ -161,4 +163,3 @@ not renewed.
 
 - DRC judged a fifth of each level's windows, as sign-off does.
 - No seed draw of mutants ran on this RTL.
-- The CI rehearsal ran at b488ef7, before the bench case of 97133f2.
