@@ -108,10 +108,9 @@ set_output_delay {*}$register -max $register_budget [get_ports {reg_ack reg_rdat
 set_output_delay {*}$register -min 0                [get_ports {reg_ack reg_rdata*}]
 
 # The fall of rst_reg_n clears reg_ack and reg_rdata through the pin reset
-# synchronizer's clear. A fall that meets the setup of one clk_reg edge must
-# have cleared them by the requester's sample at the next, so this path has
-# one register period, of which the output budget is outside. The timer
-# skips clear arcs unless told, and would leave the path out.
+# synchronizer's clear, and they must be low at the requester within one
+# register period of the fall. The output budget is outside that period.
+# The timer skips clear arcs unless told, and would leave the path out.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay $register_period -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata*}]
 

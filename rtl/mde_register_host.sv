@@ -91,8 +91,15 @@ module mde_register_host (
   // synchronized reset acts, and the synchronized reset holds them low until
   // the flops behind them are cleared. An acknowledge that completes on an
   // edge inside the reset is never shown after it.
-  assign reg_ack = acknowledge && reset_n && pin_reset_n;
-  assign reg_rdata = (reset_n && pin_reset_n) ? read_data : 32'd0;
+  // They are also gated with the sampled request. A pulse that no edge sees
+  // hides a finished acknowledge while the requester may lower its request
+  // and raise the next one, so the acknowledge is never shown again once the
+  // request is seen low.
+  logic pins_shown;
+
+  assign pins_shown = req_q && reset_n && pin_reset_n;
+  assign reg_ack = acknowledge && pins_shown;
+  assign reg_rdata = pins_shown ? read_data : 32'd0;
 
   // Request hold registers
   // These are left out of the reset on purpose. A write that the engine has
