@@ -292,6 +292,8 @@ module mde_tb;
   logic [31:0] rq_expect_alt [MAX_REQUESTS];
   logic [31:0] rq_result     [MAX_REQUESTS];
   bit          rq_in_reset   [MAX_REQUESTS];
+  int          rq_raised_at   [MAX_REQUESTS];
+  int          rq_released_at [MAX_REQUESTS];
   int rq_tail;
   int rq_head;
   int rq_done;
@@ -316,11 +318,22 @@ module mde_tb;
   int stale_ack_samples;
   int stale_acks;
 
-  // A pulse of rst_reg_n that no clk_reg edge sees hides reg_ack and
-  // reg_rdata from its fall to the second clk_reg edge after it, and leaves
-  // the handshake as it was. hidden_until_edge is that edge's number.
+  // After a fall of rst_reg_n the pins are judged from the requester's
+  // sample at the second clk_reg edge behind it, taken 2 ns before that
+  // edge, and the sample at the first edge is not judged. They then stay
+  // low up to the second edge after a pulse that no edge sees
+  // (hidden_until_edge), or until the first access after a pulse that an
+  // edge sees is acknowledged (reg_hold_low).
   int reg_fall_edges;
   int hidden_until_edge;
+  bit reg_low_due;
+  bit reg_hold_low;
+
+  // With edge_sampling set, the requester takes reg_ack and rst_reg_n only
+  // at its samples. It raises the next request on the sample that saw
+  // reg_ack low, even where the pin has risen again by the time it drives,
+  // and it ignores a pulse of rst_reg_n that no clk_reg edge sees.
+  bit edge_sampling;
 
   // acknowledges the requester has taken
   int reg_answers;
@@ -1249,6 +1262,8 @@ module mde_tb;
     reg_wdata = rq_wdata[slot];
     reg_req = 1'b1;
     rq_in_reset[slot] = !rst_n && rst_low_samples >= 4;
+    rq_raised_at[slot] = reg_edges;
+    rq_released_at[slot] = -1;
     rq_threshold[slot] = -1;
     if (rq_write[slot] && rq_addr[slot] == REG_ETHRESH) rq_threshold[slot] = open_threshold(rq_wdata[slot]);
     reg_state = 1;
@@ -1259,8 +1274,8 @@ module mde_tb;
 
   // Requester after a pulse that one clk_reg edge sees, run shortly after
   // that edge. It ends the access in progress and raises the next one at
-  // once, since reg_ack is low from the fall of rst_reg_n. Returns the
-  // request cut before its reg_ack was seen, or -1.
+  // once, in the cycle in which rst_reg_n rose, whatever reg_ack shows.
+  // Returns the request cut before its reg_ack was seen, or -1.
   function automatic int restart_after_pulse();
     int slot;
     int cut;
@@ -1282,7 +1297,7 @@ module mde_tb;
 
   function automatic void drive_reg();
     int slot;
-    if (!rst_reg_n) begin
+    if (!rst_reg_n && !edge_sampling) begin
       // A slow requester that still holds reg_req after reg_ack lowers it
       // three clk_reg cycles into rst_reg_n
       if (reg_state == 1 && reg_ack_seen && reg_release_wait > 0 && reg_low_samples < 3) return;
@@ -1309,12 +1324,13 @@ module mde_tb;
       reg_enqueue(1'b1, REG_STATUS, clear_mask, CHECK_NONE, '0, '0);
     end
     case (reg_state)
-      0: if (rq_head < rq_tail && reg_ack !== 1'b1) raise_request();
+      0: if (rq_head < rq_tail && (edge_sampling ? reg_ack_before !== 1'b1 : reg_ack !== 1'b1)) raise_request();
       1: if (reg_ack_seen) begin
         if (reg_release_wait > 0) begin
           reg_release_wait--;
         end else begin
           reg_req = 1'b0;
+          rq_released_at[rq_head % MAX_REQUESTS] = reg_edges;
           reg_state = 2;
           reg_wait = 0;
         end
@@ -1366,12 +1382,12 @@ module mde_tb;
   // reg_ack rises only on a clk_reg edge that saw reg_req high. The
   // requester drives 2 ns after an edge, so the edge saw the reg_req of the
   // sample before.
-  function automatic void check_ack_rise();
+  function automatic void check_ack_rise(bit judged);
     if (reg_ack === 1'b1 && reg_ack_before !== 1'b1) begin
       reg_ack_request = -1;
       if (reg_req_before === 1'b1) begin
         reg_ack_request = request_before;
-      end else if (judging && reg_judging) begin
+      end else if (judged && judging && reg_judging) begin
         fail($sformatf("reg_ack rose on a clk_reg edge that saw reg_req low (%0d of %0d requests done)", rq_done, rq_tail));
       end
     end
@@ -1381,36 +1397,56 @@ module mde_tb;
   endfunction
 
   function automatic void sample_reg();
+    bit early;
+    bit second;
     bit hidden;
-    check_ack_rise();
 
-    // reg_ack and reg_rdata are low from the fall of rst_reg_n (Interface,
-    // section 8), also where the pulse has ended before this sample
-    if (reg_reset_fell && judging && reg_judging) begin
-      if (reg_ack !== 1'b0) fail("reg_ack not low at the first sample after rst_reg_n fell");
-      if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h at the first sample after rst_reg_n fell", reg_rdata));
-    end
+    // first and second clk_reg edge after a fall of rst_reg_n
+    early = reg_reset_fell && reg_edges == reg_fall_edges;
+    second = reg_low_due || (reg_reset_fell && !early);
+    reg_low_due = early;
     reg_reset_fell = 1'b0;
+    hidden = !early && reg_edges < hidden_until_edge;
+    check_ack_rise(!early);
 
-    if (!rst_reg_n) begin
+    // pins low at the second edge (Interface, section 8)
+    if (second && !hidden && judging && reg_judging) begin
+      if (reg_ack !== 1'b0) fail("reg_ack not low at the second clk_reg edge after rst_reg_n fell");
+      if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h at the second clk_reg edge after rst_reg_n fell", reg_rdata));
+    end
+
+    if (!rst_reg_n && !edge_sampling) begin
       reg_low_samples++;
-      // The register port is defined from the third clk_reg edge that sees
-      // rst_reg_n low (Interface, section 8), so its checks start there.
-      if (reg_low_samples >= 3) reg_judging = 1'b1;
-      if (reg_low_samples >= 4 && judging && reg_ack !== 1'b0) fail("reg_ack not low during rst_reg_n");
-      if (reg_low_samples >= 4 && judging && reg_rdata !== 32'h0) begin
-        fail($sformatf("reg_rdata %h during rst_reg_n", reg_rdata));
+      // later samples in the reset, at power-on from the fourth
+      if (judging && !early && !second && (reg_judging || reg_low_samples >= 4)) begin
+        if (reg_ack !== 1'b0) fail("reg_ack not low during rst_reg_n");
+        if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h during rst_reg_n", reg_rdata));
       end
+      if (reg_low_samples >= 3) reg_judging = 1'b1;
       return;
     end
     reg_low_samples = 0;
     if (!judging || !reg_judging) return;
-    hidden = reg_edges < hidden_until_edge;
+
+    // held low behind a pulse that an edge saw
+    if (reg_hold_low) begin
+      if (reg_ack === 1'b1 && reg_state == 1 && reg_ack_request == rq_head) begin
+        reg_hold_low = 1'b0;
+      end else if (!second && (reg_ack !== 1'b0 || reg_rdata !== 32'h0)) begin
+        fail($sformatf("reg_ack %b reg_rdata %h after rst_reg_n, before the first access behind it was acknowledged",
+                       reg_ack, reg_rdata));
+      end
+    end
+
     if (hidden && (reg_ack !== 1'b0 || reg_rdata !== 32'h0)) begin
       fail($sformatf("reg_ack %b reg_rdata %h within two clk_reg edges of a pulse that no edge saw", reg_ack, reg_rdata));
     end
-    if ($isunknown({reg_ack, reg_rdata})) fail("unknown value on reg_ack or reg_rdata");
-    if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+    if (!early && $isunknown({reg_ack, reg_rdata})) fail("unknown value on reg_ack or reg_rdata");
+    if (!early && reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+
+    // At the first edge after a fall the requester still ends a handshake
+    // whose reg_ack it sees low, but takes no acknowledge there.
+    if (early && reg_ack !== 1'b0) return;
     case (reg_state)
       0: if (reg_ack !== 1'b1) begin
         stale_ack_samples = 0;
@@ -1436,7 +1472,7 @@ module mde_tb;
           reg_ack_seen = 1'b1;
         end else if (reg_ack_seen) begin
           // the acknowledge is only hidden, and shows again after the pulse
-          if (!hidden) begin
+          if (!hidden && !early) begin
             fail($sformatf("reg_ack fell while reg_req is high for the request to %03h", reg_addr));
             reg_ack_seen = 1'b0;
           end
@@ -1465,6 +1501,10 @@ module mde_tb;
   always @(negedge rst_reg_n) begin
     reg_reset_fell = 1'b1;
     reg_fall_edges = reg_edges;
+  end
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n !== 1'b1) reg_hold_low = 1'b1;
   end
 
   always @(posedge rst_reg_n) begin
@@ -2702,11 +2742,9 @@ module mde_tb;
     #1ps;
     rst_reg_n = 1'b1;
 
-    // next access in the same cycle
+    // Next access in the same cycle. The pins need not be low yet, because
+    // the requester's sample of this edge came before the fall.
     #649ps;
-    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
-      fail($sformatf("reg_ack %b reg_rdata %h at the raise of the access after the pulse", reg_ack, reg_rdata));
-    end
     cut = restart_after_pulse();
     if (!(reg_req === 1'b1 && rq_head == next)) fail("access after the rst_reg_n pulse not raised in its cycle");
     if (cut >= 0) edge_cuts++;
@@ -2780,8 +2818,9 @@ module mde_tb;
   endtask
 
   // The requester holds reg_req on a read of ID while reg_ack is high. The
-  // pulse hides reg_ack and reg_rdata at the sample of its own cycle and at
-  // the one after the next edge, and the second edge shows them again.
+  // pulse hides reg_ack and reg_rdata at the sample after the next edge, and
+  // the second edge shows them again. The sample of its own cycle is left
+  // alone.
   task automatic hidden_read_ack();
     int index;
     int answers;
@@ -2799,10 +2838,6 @@ module mde_tb;
       fail($sformatf("read 004: reg_ack %b reg_rdata %h before the pulse", reg_ack, reg_rdata));
     end
     unseen_pulse();
-    #3ns;
-    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
-      fail($sformatf("read 004: reg_ack %b reg_rdata %h at the sample in the pulse", reg_ack, reg_rdata));
-    end
     @(posedge clk_reg);
     #8ns;
     if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
@@ -2878,8 +2913,175 @@ module mde_tb;
     if (!acknowledged) fail("no pulse that no edge sees fell while reg_ack of the write was high");
     last_transfer_cycle = cycle;
     sweeping = 1'b0;
-    $display("note: pulses that no clk_reg edge sees hid reg_ack of a held read of ID for two samples, and hit a write of LAMBDA at each of edges 1 to %0d (%0d writes), the last with reg_ack high, each checked for a single answer",
+    $display("note: pulses that no clk_reg edge sees hid reg_ack of a held read of ID up to the second edge after them, and hit a write of LAMBDA at each of edges 1 to %0d (%0d writes), the last with reg_ack high, each checked for a single answer",
              phase - 1, writes);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Requests lowered behind a pulse that no clk_reg edge sees
+  // --------------------------------------------------------------------------
+
+  localparam int PULSE_SHAPES = 4;
+
+  // where a pulse fell in the handshake
+  localparam int PLACE_WAITING  = 0;
+  localparam int PLACE_RISEN    = 1;
+  localparam int PLACE_LOWERING = 2;
+  localparam int PLACE_RELEASED = 3;
+  localparam int PLACE_ACCESS   = 4;
+  localparam int PLACES         = 5;
+
+  int release_reads;
+  int release_writes;
+  int release_places   [PLACES];
+  int release_lowering [4];
+
+  // A read of ID is held hold clk_reg cycles after the requester sees its
+  // reg_ack, and a read or write of LAMBDA follows on the sample that sees
+  // reg_ack low. One pulse that no edge sees lies in the cycle after edge
+  // phase, counted from the edge after which ID is raised, or from the
+  // first edge after which reg_ack of ID is high where from_rise is set.
+  // Returns that edge relative to the rise (-1 before it), the place of the
+  // pulse, and whether the requester had seen reg_ack of LAMBDA when it fell.
+  task automatic release_trial(int hold, bit write, bit from_rise, int phase, int shape,
+                               output int offset, output int place, output bit past);
+    int id;
+    int access;
+    int errors;
+    int base;
+    int edges;
+    int rise_edge;
+    int pulse_edge;
+    int released;
+    int raised;
+    realtime start;
+    realtime width;
+    logic [15:0] lambda;
+    errors = error_count;
+
+    // The requester drives 2 ns and samples 8 ns after an edge. The shapes
+    // fall before its drive, after it, after its sample, and over both.
+    case (shape)
+      0:       begin start = 0.5ns; width = 0.1ns; end
+      1:       begin start = 2.4ns; width = 1.1ns; end
+      2:       begin start = 8.9ns; width = 0.1ns; end
+      default: begin start = 0.5ns; width = 9.0ns; end
+    endcase
+    lambda = shadow_tables[15:0];
+    if (write) begin
+      lambda = 16'(next_random(CH_REGISTER));
+      if (lambda == shadow_tables[15:0]) lambda = ~lambda;
+    end
+
+    // The write is read back as soon as its reg_ack is seen low
+    reg_wait_idle();
+    base = reg_edges;
+    id = rq_tail;
+    access = id + 1;
+    reg_enqueue(1'b0, REG_ID, '0, CHECK_EQUAL, ID_VALUE, '0);
+    if (write) reg_enqueue(1'b1, REG_LAMBDA, {16'hFFFF, lambda}, CHECK_NONE, '0, '0);
+    reg_enqueue(1'b0, REG_LAMBDA, '0, CHECK_EQUAL, {16'h0, lambda}, '0);
+    #3ns;
+    if (!(reg_req === 1'b1 && rq_head == id)) fail("read 004 not raised after its clk_reg edge");
+    reg_release_wait = hold;
+
+    // cycle of the pulse, with reg_ack looked at ahead of every shape
+    edges = 0;
+    rise_edge = -1;
+    pulse_edge = -1;
+    while (pulse_edge < 0 && edges < 100) begin
+      @(posedge clk_reg);
+      edges++;
+      #0.4ns;
+      if (rise_edge < 0 && rq_head == id && reg_ack === 1'b1) rise_edge = edges;
+      if (from_rise ? rise_edge >= 0 && edges == rise_edge + phase : edges == phase) pulse_edge = edges;
+    end
+    if (pulse_edge < 0) fail("no reg_ack of the read of ID to place a pulse after");
+
+    #(start - 0.4ns);
+    past = rq_head > access || (rq_head == access && reg_state != 0 && reg_ack_seen);
+    rst_reg_n = 1'b0;
+    #width;
+    rst_reg_n = 1'b1;
+
+    reg_wait_idle();
+    if (reg_ack !== 1'b0 || rq_head != rq_tail) fail("register handshake not at rest after the accesses behind a pulse");
+    shadow_tables[15:0] = lambda;
+
+    offset = rise_edge < 0 ? -1 : pulse_edge - rise_edge;
+    released = rq_released_at[id % MAX_REQUESTS] - base;
+    raised = rq_raised_at[access % MAX_REQUESTS] - base;
+    if (rise_edge < 0) place = PLACE_WAITING;
+    else if (pulse_edge == released - 1) place = PLACE_LOWERING;
+    else if (pulse_edge < released) place = PLACE_RISEN;
+    else if (pulse_edge < raised) place = PLACE_RELEASED;
+    else place = PLACE_ACCESS;
+    release_places[place]++;
+    if (place == PLACE_LOWERING) release_lowering[hold]++;
+    if (write) release_writes++;
+    else release_reads++;
+    if (error_count > errors) begin
+      $display("  in the %0s of LAMBDA behind a read of ID held %0d cycles, pulse of %0.1f ns at %0.1f ns after edge %0d; reg_ack of ID rose at edge %0d, reg_req fell after edge %0d",
+               write ? "write" : "read", hold, width, start, pulse_edge, rise_edge, released);
+    end
+  endtask
+
+  // Every cycle from the raise of ID to the acknowledge of LAMBDA, with no
+  // hold. Before reg_ack of ID rises and once LAMBDA is up a hold changes
+  // nothing, so holds of 1 to 3 cycles take the cycles from that rise to the
+  // first one with LAMBDA up. The pulse shapes take turns, except in the cycle
+  // before reg_req falls, which gets each of them.
+  task automatic release_every_edge();
+    int shape;
+    int phase;
+    int offset;
+    int place;
+    bit past;
+    bit finished;
+    sweeping = 1'b1;
+    edge_sampling = 1'b1;
+    cycle_limit = cycle + MAX_CYCLES;
+    release_reads = 0;
+    release_writes = 0;
+    release_places = '{default: 0};
+    release_lowering = '{default: 0};
+    shape = 0;
+    for (int hold = 0; hold < 4; hold++) begin
+      for (int write = 0; write < 2; write++) begin
+        phase = 0;
+        if (hold == 0) begin
+          offset = -1;
+          while (offset < 0) begin
+            phase++;
+            release_trial(hold, write == 1, 1'b0, phase, shape, offset, place, past);
+            shape = (shape + 1) % PULSE_SHAPES;
+          end
+          phase = 0;
+        end
+
+        finished = 1'b0;
+        while (!finished && phase < 40) begin
+          if (phase == hold) begin
+            for (int each = 0; each < PULSE_SHAPES; each++) begin
+              release_trial(hold, write == 1, 1'b1, phase, each, offset, place, past);
+            end
+          end else begin
+            release_trial(hold, write == 1, 1'b1, phase, shape, offset, place, past);
+            shape = (shape + 1) % PULSE_SHAPES;
+          end
+          finished = hold == 0 ? past : place == PLACE_ACCESS;
+          phase++;
+        end
+      end
+      if (release_lowering[hold] == 0) fail($sformatf("no pulse fell in the cycle before reg_req of ID fell, held %0d cycles", hold));
+    end
+    edge_sampling = 1'b0;
+    last_transfer_cycle = cycle;
+    sweeping = 1'b0;
+    $display("note: %0d pulses that no clk_reg edge sees, 0.1 to 9 ns wide, in the handshakes of a read of ID and of the read (%0d) or write (%0d) of LAMBDA raised once its reg_ack is seen low: %0d before reg_ack of ID rose, %0d after it, %0d in the cycle before reg_req of ID fell (%0d, %0d, %0d, %0d with it held 0 to 3 cycles), %0d before the raise of LAMBDA, %0d with LAMBDA up",
+             release_reads + release_writes, release_reads, release_writes, release_places[PLACE_WAITING],
+             release_places[PLACE_RISEN], release_places[PLACE_LOWERING], release_lowering[0], release_lowering[1],
+             release_lowering[2], release_lowering[3], release_places[PLACE_RELEASED], release_places[PLACE_ACCESS]);
   endtask
 
   task automatic run_reset_reg();
@@ -2987,6 +3189,7 @@ module mde_tb;
     cut_every_phase();
     cut_every_edge();
     hide_every_edge();
+    release_every_edge();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3598,6 +3801,8 @@ module mde_tb;
     source_taken_after_reset = 0;
     reg_low_samples = 0;
     reg_reset_fell = 1'b0;
+    reg_low_due = 1'b0;
+    reg_hold_low = 1'b0;
     shadow_tables = POWER_ON_TABLES;
     committed_tables = POWER_ON_TABLES;
     table_hold_from = MAX_CTUS;
@@ -3618,6 +3823,7 @@ module mde_tb;
     stale_acks = 0;
     reg_release_max = 0;
     reg_release_wait = 0;
+    edge_sampling = 1'b0;
     edge_time = 0;
     clk_edge_ps = 0;
     reg_edges = 0;
