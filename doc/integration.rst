@@ -248,13 +248,13 @@ them from the signed-off databases of both levels into
 ``build/handoff/RELEASE``, checks them, and lists each file with its
 size, its SHA-256, the release and the commit it was built from in
 ``MANIFEST``. The commit is marked dirty when the tree held uncommitted
-changes. ``RELEASE`` is 1.5, the only release that this commit builds,
+changes. ``RELEASE`` is 1.6, the only release that this commit builds,
 and its views are those of both levels with the spare cells of section
 14. The views of an earlier release are built by ``make handoff`` at that
 release's own commit: 513a394 for release 1.0, 5043f7a for 1.1, 1102541
-for 1.2, 5366669 for 1.3 and b83f7df for 1.4. Releases 1.0 and 1.1 share
-the partition's views, and so do releases 1.2 and 1.3, and releases 1.4
-and 1.5.
+for 1.2, 5366669 for 1.3, b83f7df for 1.4 and efb5bb9 for 1.5. Releases
+1.0 and 1.1 share the partition's views, and so do releases 1.2 and 1.3,
+and releases 1.4 to 1.6.
 
 +--------------------------------------+----------------------------------------------+
 | file                                 | contents and how it is made                  |
@@ -514,9 +514,7 @@ of ``rst_reg_n`` that only one ``clk_reg`` edge sees, an access cut by the
 pulse could complete at that edge in release 1.4 and show its
 acknowledge in the next cycle, where a request raised in that cycle took
 it and was never performed. The fall of ``rst_reg_n`` now clears
-``reg_ack`` and ``reg_rdata`` directly, so both are low from the fall
-until the first access after the reset is acknowledged (Johor-MDE
-Interface, section 8). The register map, the records and the protocol
+``reg_ack`` and ``reg_rdata`` directly (Johor-MDE Interface, section 8). The register map, the records and the protocol
 are those of release 1.4.
 
 The partition is that of release 1.4, with the same views. The top is a

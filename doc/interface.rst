@@ -499,11 +499,11 @@ the engine after synchronization. Their effects are listed below.
 |                      | and committed tables and ETHRESH keep their contents. A   |
 |                      | register request waits until the reset ends.              |
 +----------------------+-----------------------------------------------------------+
-| ``rst_reg_n`` alone  | Resets the register port, both sides of its handshake.    |
-|                      | ``reg_ack`` and ``reg_rdata`` are low, and requests are   |
-|                      | ignored, until it ends. A write in flight either takes    |
-|                      | effect whole or not at all. The engine runs on, and       |
-|                      | STATUS keeps every flag.                                  |
+| ``rst_reg_n`` alone  | Resets the register port, both sides of its handshake,    |
+|                      | and ignores requests until it ends. ``reg_ack`` and       |
+|                      | ``reg_rdata`` are low as given below. A write in flight   |
+|                      | either takes effect whole or not at all. The engine runs  |
+|                      | on, and STATUS keeps every flag.                          |
 +----------------------+-----------------------------------------------------------+
 | both together        | As both above, and the shadow and committed tables and    |
 |                      | ETHRESH take their power-on values. They do so when both  |
@@ -519,17 +519,21 @@ ends. Transfers that complete in those cycles are discarded. After
 access offered in the first cycle after a reset ends is taken as soon as
 its ready is high.
 
-``reg_ack`` and ``reg_rdata`` are low from the fall of ``rst_reg_n``
-until the first access after the reset is acknowledged. A pulse of
+After ``rst_reg_n`` falls, ``reg_ack`` and ``reg_rdata`` are low at the
+requester within one ``clk_reg`` period, so its sample at the second
+rising edge of ``clk_reg`` after the fall sees them low. A pulse of
 ``rst_reg_n`` that is low at one rising edge of ``clk_reg`` is a full
-reset of the register port. An access offered in the first ``clk_reg``
-cycle after it ends, the cycle in which ``rst_reg_n`` rises included, is
-performed once and then acknowledged, and no access that the pulse cut
-is acknowledged after it. A pulse that no rising edge of ``clk_reg`` sees
-leaves the register port as it stands, except that ``reg_ack`` and
-``reg_rdata`` are low from its fall until the second rising edge of
-``clk_reg`` after it ends. A pulse of ``rst_reg_n`` must be at least
-100 ps wide.
+reset of the register port, and both pins stay low until the first
+access after it is acknowledged. An access offered in the first
+``clk_reg`` cycle after it ends, the cycle in which ``rst_reg_n`` rises
+included, is performed once and then acknowledged, and no access that
+the pulse cut is acknowledged after it. A pulse that no rising edge of
+``clk_reg`` sees leaves the handshake as it stands. Both pins stay low
+until the second rising edge of ``clk_reg`` after it ends, and from then
+on show an acknowledge only while the request that it answers is still
+up. An access whose request was lowered in the meantime is therefore not
+acknowledged again, and the next request is answered only once it has
+been performed. A pulse of ``rst_reg_n`` must be at least 100 ps wide.
 
 With both resets held for at least 4 cycles of each clock, no valid, ready
 or acknowledge output is unknown afterwards, and ``reg_rdata`` is known.

@@ -761,6 +761,17 @@ or need that called for it. None changes the outline.
 |         |                                           | The reset_reg run fails at |
 |         |                                           | edges 5 to 8 (11.2).       |
 +---------+-------------------------------------------+----------------------------+
+| 1eb3ee0 | Release 1.6, top: ``reg_ack`` and         | Without it, an acknowledge |
+|         | ``reg_rdata`` are also gated with the     | hidden by a pulse of       |
+|         | registered sample of ``reg_req`` (7.4,    | ``rst_reg_n`` that no      |
+|         | 10.2). The change is in                   | ``clk_reg`` edge sees      |
+|         | ``mde_register_host.sv``.                 | shows again after the      |
+|         |                                           | requester has lowered its  |
+|         |                                           | request, and the next      |
+|         |                                           | request takes it. The      |
+|         |                                           | reset_reg run fails        |
+|         |                                           | (11.2).                    |
++---------+-------------------------------------------+----------------------------+
 
 7. Clocks and resets
 ====================
@@ -886,7 +897,7 @@ ASAP7 scan flop has an asynchronous reset. The one exception is
 |                  |             | ``host_reset_n``           | ``reg_ack`` and ``reg_rdata``  |
 +------------------+-------------+----------------------------+--------------------------------+
 | ``rst_reg_n``    | ``clk_reg`` | ``u_host_pin_reset_sync``, | ``reg_ack`` and ``reg_rdata``, |
-|                  |             | cleared by the pin         | from the fall of the pin       |
+|                  |             | cleared by the pin         | through the clear              |
 +------------------+-------------+----------------------------+--------------------------------+
 | ``host_reset_n`` | ``clk``     | ``u_handshake_reset_sync`` | the clk side of the register   |
 |                  |             |                            | handshake (``u_req_sync``,     |
@@ -928,16 +939,19 @@ the clk side of the handshake, so both sides follow one ``clk_reg``
 sample of ``rst_reg_n``. The clk side is released at least a whole
 ``clk_reg`` cycle after the clk_reg side has dropped its request, and
 never while a request cut by the reset is still up. ``reg_ack`` and
-``reg_rdata`` are gated with the clk_reg side's reset and with
-``u_host_pin_reset_sync`` (10.2). The fall of ``rst_reg_n`` clears
-``u_host_pin_reset_sync`` at once, so both pins are low by the
-requester's sample at the edge after the first that sees it. The cycles after ``rst_reg_n`` falls are counted
-below in rising edges of ``clk_reg``.
+``reg_rdata`` are gated with the clk_reg side's reset, with
+``u_host_pin_reset_sync`` and with the registered sample of ``reg_req``
+(10.2). The fall of ``rst_reg_n`` clears ``u_host_pin_reset_sync`` at
+once, and the path through the clear has one ``clk_reg`` period with the
+output budget outside (10.5). Both pins are therefore low at the
+requester within one ``clk_reg`` period of the fall, which is the bound
+of the Johor-MDE Interface, section 8. The cycles after ``rst_reg_n``
+falls are counted below in rising edges of ``clk_reg``.
 
 +------+-----------------------------------------------------------+
 | edge | effect                                                    |
 +======+===========================================================+
-| fall | ``reg_ack`` and ``reg_rdata`` low                         |
+| fall | ``u_host_pin_reset_sync`` cleared                         |
 +------+-----------------------------------------------------------+
 | 1    | first synchronizer stage takes the reset                  |
 +------+-----------------------------------------------------------+
@@ -959,11 +973,15 @@ clk side of the handshake is cleared at the third rising edge of ``clk``
 after edge 3, or the fourth, which in functional mode lies within the
 same ``clk_reg`` cycle. A pulse of ``rst_reg_n`` that is low at one
 rising edge of ``clk_reg`` is a full reset of the register port. A pulse
-that no rising edge of ``clk_reg`` sees leaves the register port as it
-is, except that ``reg_ack`` and ``reg_rdata`` are low until the second
-rising edge of ``clk_reg`` after it ends. Alone it resets nothing, and
-with ``rst_n`` it resets the table registers where both pins are low at
-one rising edge of ``clk``. The clear needs a pulse of about 40 ps at
+that no rising edge of ``clk_reg`` sees leaves the handshake as it is,
+and ``reg_ack`` and ``reg_rdata`` are low until the second rising edge
+of ``clk_reg`` after it ends. The pulse can hide an acknowledge that the
+requester has already seen, and the requester may then lower its request
+and raise the next one while both pins are low. The registered request
+keeps that acknowledge hidden from the edge that samples the request low
+until the acknowledge flop clears at the next one. Such a pulse alone
+resets nothing, and with ``rst_n`` it resets the table registers where
+both pins are low at one rising edge of ``clk``. The clear needs a pulse of about 40 ps at
 SS, so the Johor-MDE Interface, section 8, asks for 100 ps.
 
 7.5 Clock-domain crossings
@@ -1162,12 +1180,16 @@ The flop figures are rounded from the worst placed path of run r007
 per stage is the design rule, so products wider than 16 x 16 bits take
 two stages. Every top-level port, every partition port and every SRAM
 output is registered, except ``reg_ack`` and ``reg_rdata``. These leave
-their flops through one AND gate with the clk_reg side's reset and with
-``u_host_pin_reset_sync`` (7.4), both from flops on the same clock.
-Without the gate, an access that completes on an edge that sees a short
-``rst_reg_n`` pulse would show its acknowledge in the cycle after the
-pulse, and the requester would take it for the acknowledge of its next
-request. Their budgets (10.3) leave 5 ns of the ``clk_reg`` period in
+their flops through one AND gate with the clk_reg side's reset, with
+``u_host_pin_reset_sync`` and with the registered sample of ``reg_req``
+(7.4), all from flops on the same clock. Without the gate, an access that
+completes on an edge that sees a short ``rst_reg_n`` pulse would show its
+acknowledge in the cycle after the pulse, and an acknowledge hidden by a
+pulse that no edge sees would show again after the requester had lowered
+its request. In both cases the requester would take it for the
+acknowledge of its next request. The gate also lowers ``reg_ack`` at the
+edge that samples ``reg_req`` low, one edge before the acknowledge flop
+clears. Their budgets (10.3) leave 5 ns of the ``clk_reg`` period in
 functional mode and 3 ns in shift mode for a flop and one gate, so the
 gate costs no timing. The path from the ``rst_reg_n`` pin through the
 clear of ``u_host_pin_reset_sync`` has one ``clk_reg`` period, of which
@@ -1384,11 +1406,10 @@ There are no others.
 +-------------------------------+-------------------------------+-----------------------------+
 | ``rst_reg_n`` pin to          | maximum delay of one          | the clear of                |
 | ``reg_ack`` and ``reg_rdata`` | ``clk_reg`` period without    | ``u_host_pin_reset_sync``   |
-|                               | clock latency, with the       | lowers both pins by the     |
-|                               | output budget outside         | requester's sample at the   |
-|                               |                               | edge after a fall that      |
-|                               |                               | meets one edge's setup      |
-|                               |                               | (7.4, 10.2)                 |
+|                               | clock latency, with the       | lowers both pins at the     |
+|                               | output budget outside         | requester within one        |
+|                               |                               | ``clk_reg`` period of the   |
+|                               |                               | fall (7.4, 10.2)            |
 +-------------------------------+-------------------------------+-----------------------------+
 
 11. Verification
@@ -1458,12 +1479,17 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 |              | by a write of LAMBDA and its read-back, or a read of ID,   |
 |              | raised 0.65 ns after that edge. Then pulses that no edge   |
 |              | sees, over a held read of ID and over a write at each edge |
-|              | up to its acknowledge. ``reg_ack`` must rise only on an    |
-|              | edge that saw ``reg_req`` high, answer every request once  |
-|              | and never a later one, and be low with ``reg_rdata`` at    |
-|              | the first sample after ``rst_reg_n`` falls and until the   |
-|              | second edge after a pulse that no edge sees. A cut write   |
-|              | whose acknowledge rose must be in the registers            |
+|              | up to its acknowledge. Then 89 such pulses, 0.1 ns to 9 ns |
+|              | wide, in each cycle of a read of ID held 0 to 3 cycles     |
+|              | after its acknowledge and of a read or write of LAMBDA     |
+|              | raised on the first sample that sees ``reg_ack`` low.      |
+|              | ``reg_ack`` must rise only on an edge that saw ``reg_req`` |
+|              | high, answer every request once and never a later one, and |
+|              | be low with ``reg_rdata`` from the sample at the second    |
+|              | edge after ``rst_reg_n`` falls, until the first access     |
+|              | after a pulse that an edge sees is acknowledged, or until  |
+|              | the second edge after a pulse that no edge sees. A cut     |
+|              | write whose acknowledge rose must be in the registers      |
 +--------------+------------------------------------------------------------+
 | errors       | missing ``last`` flag, extra share, close tokens, empty    |
 |              | quadrants and CTUs, no winner, saturated cost, ties, a     |
