@@ -807,14 +807,14 @@ spare-checks:
 # that a changed flow script never re-routes a level between sign-off and
 # hand-off. The copies follow a content stamp of those outputs. Earlier
 # releases are handed off from the commits that the README names.
-RELEASE         ?= 1.5
+RELEASE         ?= 1.6
 HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_MODES   := func shift
-TOP_BUILD_1.5   := $(SPARE_BUILD)/mde_top
-TOP_MAKE_1.5    := $(MAKE) spare-top
-PARTITION_BUILD_1.5 := $(SPARE_BUILD)/mde_partition
-PARTITION_MAKE_1.5  := $(MAKE) spare-partition
+TOP_BUILD_1.6   := $(SPARE_BUILD)/mde_top
+TOP_MAKE_1.6    := $(MAKE) spare-top
+PARTITION_BUILD_1.6 := $(SPARE_BUILD)/mde_partition
+PARTITION_MAKE_1.6  := $(MAKE) spare-partition
 TOP_BUILD       := $(TOP_BUILD_$(RELEASE))
 PARTITION_BUILD := $(PARTITION_BUILD_$(RELEASE))
 

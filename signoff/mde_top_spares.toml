@@ -172,10 +172,10 @@ reason = "spare groups (Johor-MDE Specification, section 13): new cells in free 
 # Goals of the spare stage
 # ------------------------------------------------------------------------------
 
-# At most 2% of the 37,132 placed standard cells of the top, taps left out (run r065)
+# At most 2% of the 36,187 placed standard cells of the top, taps left out (run r067)
 [[goal]]
 figure = "cells_added"
-max    = 742
+max    = 723
 
 [[goal]]
 figure = "cells_moved"
