@@ -84,3 +84,7 @@ r066c,2026-12-25,b488ef7,mde_partition_spares,final (clean build of release 1.5;
 r066d,2026-12-25,b488ef7,mde_top_spares,final (clean build of release 1.5; spare groups; sign-off PASS; own checks PASS),14.3,0.0,10.1,0,0,5756.7,37772
 r067a,2026-12-25,1eb3ee0,mde_top,final (gate of reg_ack and reg_rdata with the sampled request; new top layout; partial sign-off PASS),12.2,0.0,10.5,0,0,5632.7,36187
 r067b,2026-12-25,1eb3ee0,mde_top_spares,final (spare groups on the new top),12.1,0.0,10.4,0,0,5705.6,36779
+r068a,2026-12-25,4661d16,mde_partition,final (clean build of release 1.6; routed repair; sign-off PASS),10.7,0.0,3.9,0,0,7528.9,51372
+r068b,2026-12-25,4661d16,mde_top,final (clean build of release 1.6; routed repair; sign-off PASS),12.2,0.0,10.5,0,0,5632.7,36187
+r068c,2026-12-25,4661d16,mde_partition_spares,final (clean build of release 1.6; spare groups; sign-off PASS; own checks PASS),10.7,0.0,4.0,0,0,7613.5,52060
+r068d,2026-12-25,4661d16,mde_top_spares,final (clean build of release 1.6; spare groups; sign-off PASS; own checks PASS),12.1,0.0,10.4,0,0,5705.6,36779
