@@ -10,8 +10,8 @@ one hard block, ``mde_top``, with its four partitions inside. The
 accelerator places it once in each of its eight pipes. The block has one
 supply and two clocks, routes M1 to M7, and carries its power on M8 and
 M9. Every figure below names the run that gave it. The runs are listed in
-the project's run table. The release runs of releases 1.0 to 1.4 are
-r046, r051, r054, r058 and r064, and that of release 1.5 is r066.
+the project's run table. The release runs of releases 1.0 to 1.5 are
+r046, r051, r054, r058, r064 and r066, and that of release 1.6 is r068.
 
 The outline is given below.
 
@@ -551,4 +551,54 @@ those of release 1.4.
 |                              | (1.67%, r064)         | none used                             |
 +------------------------------+-----------------------+---------------------------------------+
 | SLVT share, top              | 10.0% (r064)          | 12.0% (r066)                          |
++------------------------------+-----------------------+---------------------------------------+
+
+16. Release 1.6
+===============
+
+Release 1.6 repairs the register port of release 1.5. After a pulse of
+``rst_reg_n`` that no ``clk_reg`` edge sees, release 1.5 could show the
+acknowledge of a finished access again, once its request had been
+lowered, to the request raised behind it. ``reg_ack`` and ``reg_rdata``
+are now also gated with the registered sample of ``reg_req``, so an
+acknowledge is shown only while its request is up, and ``reg_ack`` falls
+at the ``clk_reg`` edge that samples ``reg_req`` low. The bound within
+which both pins are low after ``rst_reg_n`` falls is given once, in the
+Johor-MDE Interface, section 8. The register map, the records and the
+other ports are those of release 1.5.
+
+The partition is that of release 1.5, with the same views. The top is a
+new layout from the changed RTL, with the spare groups added again on
+its routed repair, so its GDS, LEF, Liberty views, netlist and SPEF are
+new. The ports, pins, outline, pin order, reserved tracks and floorplan
+rules are unchanged, so the chip's floorplan needs no change. Chain 19
+keeps its 130 flops. The figures of release 1.6 are compared below with
+those of release 1.5.
+
++------------------------------+-----------------------+---------------------------------------+
+| figure                       | release 1.5           | release 1.6                           |
++==============================+=======================+=======================================+
+| layout                       | partition of release  | partition of release 1.4, new top     |
+|                              | 1.4, new top          |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| setup at SS, hold at FF, top | +14.6 ps, +10.1 ps    | +12.5 ps, +10.4 ps (r068)             |
+| with spares                  | (r066)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| insertion and skew at SS     | 613.2 ps, 83.1 ps     | 629.5 ps, 66.2 ps (r068)              |
+|                              | (r066)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| insertion and skew at FF     | 377.8 ps, 58.9 ps     | 387.9 ps, 47.0 ps (r068)              |
+|                              | (r066)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| power of the block           | 325.1 mW (r066)       | 327.5 mW (r068)                       |
++------------------------------+-----------------------+---------------------------------------+
+| drop, the two levels added   | 2.12% VDD, 1.83% VSS  | 2.13% VDD, 1.84% VSS (r068)           |
+|                              | (r066)                |                                       |
++------------------------------+-----------------------+---------------------------------------+
+| top's own placed cells       | 37,772 (r066)         | 36,779 (r068)                         |
++------------------------------+-----------------------+---------------------------------------+
+| spare groups and cells, top  | 40 groups, 640 cells  | 37 groups, 592 cells (1.64%, r068),   |
+|                              | (1.72%, r066)         | none used                             |
++------------------------------+-----------------------+---------------------------------------+
+| SLVT share, top              | 12.0% (r066)          | 13.4% (r068)                          |
 +------------------------------+-----------------------+---------------------------------------+

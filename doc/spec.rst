@@ -1592,16 +1592,16 @@ register port and decision order checks of release 1.3 (tests, section
 keeps every module but the combiner, the register port and the top out
 of the draw (``signoff/mde_top_metal_focus.toml``, run r061), whose
 survivors on the release 1.3 change are answered there too. The default
-draws of release 1.5 (run r066) catch 29 of 30 and 16 of 20 in the
+draws of release 1.6 (run r068) catch 29 of 30 and 16 of 20 in the
 partition and every mutant at the top. The partition's survivors, 14,
 97, 101, 104 and 105, are the mutations of the rows "partition default"
 of the same numbers, at the same lines or, in the sequencer, nine lines
 further down. The top's draw left mutant 26, the first flop of
 ``u_host_pin_reset_sync`` stuck at 1, until the bench's case of pulses
 that no edge sees (tests, section 4.9). No seed draw ran on the RTL of
-release 1.4 or 1.5, and the answers of the other rows concern the RTL
-of their own release. On the release 1.5 RTL, 22 of the 86 attempts of
-``make proofs`` no longer give the stated result (run r066), so those
+release 1.4, 1.5 or 1.6, and the answers of the other rows concern the
+RTL of their own release. On the release 1.6 RTL, 22 of the 86 attempts
+of ``make proofs`` do not give the stated result (run r068), so those
 rows do not hold as written for it.
 
 +----------------+------------------------------+--------------------------------------------------------+

@@ -66,7 +66,8 @@ The figures of the new top are listed below beside those of release 1.5.
 | top, setup and hold, routed       | +14.5 ps, +10.1 ps   | +12.2 ps, +10.5 ps   |
 | repair (flow report)              |                      |                      |
 +-----------------------------------+----------------------+----------------------+
-| top's synthesized cells           | 20,750               | 20,403               |
+| top's synthesized cells, as       | 20,750               | 20,391               |
+| sign-off counts them              |                      |                      |
 +-----------------------------------+----------------------+----------------------+
 | top's placed cells, taps left out | 37,132               | 36,187               |
 +-----------------------------------+----------------------+----------------------+
@@ -80,7 +81,7 @@ The figures of the new top are listed below beside those of release 1.5.
 
 The bench of release 1.5 takes 67,592 cycles on the new RTL, since every
 handshake ends one edge earlier, and the new case adds about 26,600.
-The top's count fell by 347 synthesized and 945 placed cells for one
+The top's count fell by 359 synthesized and 945 placed cells for one
 more input on 33 gates. The mapping shifts with small changes of the RTL,
 as in run r065, and the cause was not traced. The spare goal of cells
 added is set to 2% of the new count, 723.
