@@ -1461,7 +1461,9 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
 |              | mid-run                                                    |
 +--------------+------------------------------------------------------------+
 | tables       | register map, commits while earlier CTUs are scored,       |
-|              | shadow writes that are never committed                     |
+|              | shadow writes that are never committed. Then ``rst_n``     |
+|              | alone and a case in which every entry of the reciprocal    |
+|              | table off by one either way changes a best-update record   |
 +--------------+------------------------------------------------------------+
 | reset_main   | ``rst_n`` alone in mid-traffic with a register write in    |
 |              | flight, then every port offered a transfer in the first    |

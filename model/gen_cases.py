@@ -137,6 +137,67 @@ def mantissa_edge_window(rng, weights):
                 return x[i], y[i]
 
 
+def reciprocal_window(rng, weights, mantissa, step):
+    """Source and reconstruction of one 8x8 window with denominator mantissa
+    m whose Dw changes when entry m of the reciprocal table moves by step."""
+    entry = model.RECIPROCAL_TABLE[mantissa]
+    scaled = np.arange(1 << 16)
+    before = np.minimum(511, (scaled * entry) >> 22)
+    after = np.minimum(511, (scaled * (entry + step)) >> 22)
+    catching = (before != after) & (after < 511) & (before < 511)
+
+    # The values of N' that catch one direction of an entry can all lie near
+    # P = 511. A window reaches them only with x and y opposed and C2 small
+    # beside Dn, so y mirrors the values of x and the exponent is raised
+    # until some are in reach.
+    exponent = int(rng.integers(24, 27))
+    while True:
+        reach = int(((1 << exponent) * (1 + (mantissa + 1) / 64.0) - model.C2) * 1.95) >> (exponent - 14)
+        if np.count_nonzero(catching[:reach]) >= 3:
+            break
+        exponent += 1
+    low = (1 << exponent) + (mantissa << (exponent - 6))
+    spread = np.sqrt((low - model.C2) / 8064.0)
+
+    # value sets with Dn in the interval of m
+    while True:
+        x = 512 + spread * rng.standard_normal((256, 64))
+        y = 1023 - x + spread / 8 * rng.standard_normal((256, 64))
+        values = clip(np.rint(np.stack([x, y], 1)))
+        dn = (64 * (values * values).sum(2) - values.sum(2) ** 2).sum(1) + model.C2
+        found = np.nonzero((dn >= low) & (dn < low + (1 << (exponent - 6))))[0]
+        if found.size:
+            x, y = values[found[0]]
+            break
+
+    # Pairings of the same values keep Dn and give Sxy from strongly opposed
+    # to strongly alike.
+    sx, sy = int(x.sum()), int(y.sum())
+    sxx, syy = int((x * x).sum()), int((y * y).sum())
+    weight = weights[min(15, ((64 * sxx - sx * sx) >> 12).bit_length())]
+    x_rank = np.argsort(np.argsort(x))
+    y_sorted = np.sort(y)
+    rows = np.arange(1024)[:, None]
+    while True:
+        sign = rng.choice([-1, 1], (1024, 1))
+        scale = 10.0 ** rng.uniform(-1.5, 2.5, (1024, 1))
+        order = np.argsort(sign * x_rank + scale * rng.standard_normal((1024, 64)), axis=1)
+        paired = np.empty((1024, 64), np.int64)
+        paired[rows, order] = y_sorted
+        e_sum = sxx + syy - 2 * (paired * x).sum(1)
+        n_scaled = (64 * e_sum - (sx - sy) ** 2) >> (exponent - 14)
+        f_term = (e_sum * weight) >> 7
+        changed = (((f_term * (256 + before[n_scaled])) >> 10)
+                   != ((f_term * (256 + after[n_scaled])) >> 10))
+        found = np.nonzero(catching[n_scaled] & changed)[0]
+        if found.size:
+            source, recon = x.reshape(8, 8), paired[found[0]].reshape(8, 8)
+            moments = (sx, sy, sxx, syy, int((source * recon).sum()))
+            terms = model.window_terms(*moments, weights)
+            assert (terms["e"], terms["m"], terms["Nn"]) == (exponent, mantissa, n_scaled[found[0]])
+            return source, recon
+
+
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
@@ -180,6 +241,7 @@ class CaseBuilder:
         self.random_tags = random_tags
         self.ctus = []
         self.mode_counter = 1
+        self.check = None
 
     def add_ctu(self, tables=POWER_ON, source=None):
         if source is None:
@@ -562,6 +624,62 @@ def case_sequence_close():
     return builder
 
 
+def case_reciprocal():
+    """Two CTUs whose aligned 8x8 windows each catch one entry of the
+    reciprocal table off by one in one direction.
+
+    Every stream carries one quadrant candidate per CTU, so every cost
+    leaves in a best-update record. The 64 slots left over after the 128
+    entries and directions hold a second window for 64 of them.
+    """
+    builder = CaseBuilder("reciprocal", 1515)
+    builder.check = check_reciprocal
+    rng = builder.rng
+    tables = (int(rng.integers(1, 400)), [int(w) for w in rng.integers(192, 256, 16)])
+    targets = [(m, step) for m in range(64) for step in (-1, 1)]
+    targets += [targets[i] for i in rng.choice(128, 64, replace=False)]
+    targets = [targets[i] for i in rng.permutation(len(targets))]
+
+    # aligned slots of a quadrant: 16 luma, 4 Cb, 4 Cr
+    slots = [(0, 8 * r, 8 * c) for r in range(4) for c in range(4)]
+    slots += [(plane, 8 * r, 8 * c) for plane in (1, 2) for r in range(2) for c in range(2)]
+
+    for _ in range(2):
+        plan = builder.add_ctu(tables, [np.zeros((size, size), np.int64) for size in (64, 32, 32)])
+        for q in range(4):
+            source = builder.quadrant_planes(plan, q)
+            recon = [np.zeros_like(plane) for plane in source]
+            for plane, top, left in slots:
+                m, step = targets.pop()
+                x, y = reciprocal_window(rng, tables[1], m, step)
+                source[plane][top:top + 8, left:left + 8] = x
+                recon[plane][top:top + 8, left:left + 8] = y
+            item = quad(None, rate=int(rng.integers(0, 3000)), mode=builder.next_mode())
+            item.words = model.quadrant_beats(*recon)
+            plan.items[q] = [item]
+    return builder
+
+
+def check_reciprocal(source, tables, streams, case):
+    """Stops unless every entry of the reciprocal table, one up or one
+    down, changes the results of the case."""
+    def results(result):
+        return result.summaries, result.recon, stable_group(result.updates)
+
+    expected = results(case)
+    table = model.RECIPROCAL_TABLE
+    for m in range(64):
+        for step in (-1, 1):
+            table[m] += step
+            try:
+                mutant = model.run_engine(source, tables, streams)
+            finally:
+                table[m] -= step
+            if results(mutant) == expected:
+                raise AssertionError("reciprocal: entry %d %+d of the reciprocal table changes no result"
+                                     % (m, step))
+
+
 def case_ahead():
     builder = CaseBuilder("ahead", 1313)
     rng = builder.rng
@@ -671,6 +789,8 @@ def write_case(builder, root):
         if len(closed) != len(builder.ctus) or open_ctu.order:
             raise AssertionError("%s: stream %d closes %d CTUs" % (builder.name, q, len(closed)))
     assert len(case.ctus) == len(builder.ctus)
+    if builder.check:
+        builder.check(source, tables, streams, case)
 
     folder = os.path.join(root, builder.name)
     os.makedirs(folder, exist_ok=True)
@@ -715,7 +835,7 @@ def all_cases():
     return [case_workload(), case_backpressure(), case_offsets(), case_early(), case_tables(),
             reset_a, case_reset_b(committed), case_reset_reg(), case_errors(), case_pause(),
             case_mix("mix_a", 1111), case_mix("mix_b", 1212), case_ahead(), case_queues(),
-            case_sequence_close()]
+            case_sequence_close(), case_reciprocal()]
 
 
 def main():

@@ -2428,6 +2428,25 @@ module mde_tb;
     reg_expect(REG_LAMBDA_ACTIVE, {16'h0, committed_tables[15:0]});
     reg_expect(REG_LAMBDA, {16'h0, shadow_tables[15:0]});
     reg_expect(REG_ETHRESH, threshold_now);
+    reciprocal_entries();
+  endtask
+
+  // The reciprocal case follows rst_n alone. Every cost it makes leaves in a
+  // best-update record, so an entry of the reciprocal table that is off by
+  // one shows there.
+  task automatic reciprocal_entries();
+    // The tables case alone takes most of MAX_CYCLES, so the limit restarts.
+    cycle_limit = cycle + MAX_CYCLES;
+    set_rst_n(1'b0);
+    repeat (8) @(posedge clk);
+    drivers_on = 1'b0;
+    src_pending = 1'b0;
+    st_pending = '{default: 1'b0};
+    repeat (40) @(posedge clk);
+    start_case("reciprocal");
+    set_rst_n(1'b1);
+    wait_case_done(30000);
+    check_counters();
   endtask
 
   task automatic run_reset_main();
