@@ -88,3 +88,7 @@ r068a,2026-12-25,4661d16,mde_partition,final (clean build of release 1.6; routed
 r068b,2026-12-25,4661d16,mde_top,final (clean build of release 1.6; routed repair; sign-off PASS),12.2,0.0,10.5,0,0,5632.7,36187
 r068c,2026-12-25,4661d16,mde_partition_spares,final (clean build of release 1.6; spare groups; sign-off PASS; own checks PASS),10.7,0.0,4.0,0,0,7613.5,52060
 r068d,2026-12-25,4661d16,mde_top_spares,final (clean build of release 1.6; spare groups; sign-off PASS; own checks PASS),12.1,0.0,10.4,0,0,5705.6,36779
+r069a,2026-12-26,093b732,mde_partition,final (reciprocal case; layouts rebuilt from empty; sign-off PASS),10.7,0.0,3.9,0,0,7528.9,51372
+r069b,2026-12-26,093b732,mde_top,final (reciprocal case; layouts rebuilt from empty; sign-off PASS),12.2,0.0,10.5,0,0,5632.7,36187
+r069c,2026-12-26,093b732,mde_partition_spares,final (reciprocal case; spare groups; sign-off PASS; own checks PASS),10.7,0.0,4.0,0,0,7613.5,52060
+r069d,2026-12-26,093b732,mde_top_spares,final (reciprocal case; spare groups; sign-off PASS; own checks PASS),12.1,0.0,10.4,0,0,5705.6,36779
